@@ -1,0 +1,209 @@
+Diver-DBN interface
+===================
+
+This is what the block shows at its ports and registers. The function behind
+them is specified in *Diver-DBN design plan*.
+
+Ports
+-----
+
+=====================  ====  =====  =====  ==========================================
+port                   dir   width  edge   use
+=====================  ====  =====  =====  ==========================================
+``clk``                in    1      south  core clock, 118 MHz (8.47 ns), 25 MHz in shift
+``rst_n``              in    1      south  core reset, asserted low, asynchronous assert
+``in_valid``           in    1      west   input transfer offered
+``in_ready``           out   1      west   input transfer accepted, driven by a flop
+``in_data``            in    60     west   pixel 0 (even column) in [29:0], pixel 1 in
+                                           [59:30], each {R, G, B} of 10 bits, R highest
+``in_sof``             in    1      west   first transfer of a frame
+``in_eol``             in    1      west   last transfer of a line
+``out_valid``          out   1      east   output transfer offered
+``out_ready``          in    1      east   output transfer accepted
+``out_data``           out   72     east   as ``in_data`` with 12 bits a channel
+``out_sof``            out   1      east   first output transfer of a frame
+``out_eol``            out   1      east   last output transfer of a line
+``apb_clk``            in    1      north  APB clock, 50 MHz, asynchronous to ``clk``
+``apb_rst_n``          in    1      north  APB reset, asserted low, asynchronous assert
+``apb_psel``           in    1      north  APB3 select
+``apb_penable``        in    1      north  APB3 enable
+``apb_pwrite``         in    1      north  APB3 write
+``apb_paddr``          in    12     north  byte address
+``apb_pwdata``         in    32     north  write data
+``apb_prdata``         out   32     north  read data
+``apb_pready``         out   1      north  access complete
+``apb_pslverr``        out   1      north  access error
+``scan_en``            in    1      south  scan shift enable, 0 in functional mode
+``test_mode``          in    1      south  test mode, 0 in functional mode
+``scan_in``            in    8      south  scan chain inputs
+``scan_out``           out   8      south  scan chain outputs
+=====================  ====  =====  =====  ==========================================
+
+Every output is driven by a flop. In functional mode ``scan_en`` and
+``test_mode`` must be held at 0.
+
+Input stream
+------------
+
+A transfer happens on a rising edge of ``clk`` where ``in_valid`` and
+``in_ready`` are both high. ``in_data``, ``in_sof`` and ``in_eol`` must be stable
+while ``in_valid`` is high and ``in_ready`` is low. ``in_ready`` may fall while
+``in_valid`` is high, and the transfer then waits.
+
+A line is 512 transfers (1,024 columns: 32 guard columns, the 960 columns of the
+strip, 32 guard columns) and its last transfer carries ``in_eol``. The first
+transfer of row 0 carries ``in_sof``. The frame height ``H`` comes from the
+``HEIGHT`` register. Within a frame the block accepts one transfer per clock,
+except that ``in_ready`` is low
+
+* while the core is in reset,
+* one clock after ``out_ready`` is seen low (the stall reaches the input a
+  clock later, and one more transfer may be accepted in that clock),
+* while a short line is padded,
+* from the end of a frame's last row until its flush has finished, its last
+  output has left and the next settings are applied,
+* after an early start of frame, until the old frame has drained.
+
+The upstream must leave at least four line periods plus 40 clocks of blanking
+between frames. Line blanking is free.
+
+Malformed input is repaired as *Diver-DBN design plan* (Framing) describes, and
+each case sets a status flag.
+
+Output stream
+-------------
+
+A transfer happens on a rising edge of ``clk`` where ``out_valid`` and
+``out_ready`` are both high. ``out_data``, ``out_sof`` and ``out_eol`` are stable
+while ``out_valid`` is high and ``out_ready`` is low. An output line is 480
+transfers, with ``out_eol`` on the last. ``out_sof`` marks the first transfer of
+output row 0. A frame of ``H`` rows gives ``H`` output rows. ``out_ready`` may
+be low for any number of clocks, and the block loses no data.
+
+Latency
+~~~~~~~
+
+Latency is counted for each pixel, from the clock of the input transfer that
+carries it to the clock of the output transfer that carries it. For a line
+whose transfers come back to back, with ``out_ready`` high, it is four input
+line periods plus 40 clocks, for every pixel, including those of the last four
+rows. The output line therefore starts ``56`` clocks after the first transfer of
+the input line four rows below, because the first 16 transfers of a line are
+guard columns.
+
+Register map
+------------
+
+All registers are 32 bits wide at word-aligned byte addresses. Fields not shown
+read as 0 and ignore writes.
+
+=======  ===========  ======  =======================================================
+offset   name         access  fields (reset value)
+=======  ===========  ======  =======================================================
+0x000    ``CONTROL``  RW      [0] ``BYPASS`` (0), [11:8] ``THRESHOLD`` (4)
+0x004    ``HEIGHT``   RW      [11:0] ``HEIGHT`` (2160), rows a frame
+0x008    ``COMMIT``   RW      write: [0] = 1 commits the set. read: [0] ``BUSY``,
+                              a committed set has not yet reached the core
+0x00C    ``STATUS``   RW1C    [0] ``SHORT_LINE``, [1] ``LONG_LINE``,
+                              [2] ``EARLY_SOF``, [3] ``MISSING_SOF`` (all 0)
+0x010    ``ID``       RO      0x44424E00 plus ``LOOKAHEAD`` (0x44424E20 at 32)
+=======  ===========  ======  =======================================================
+
+A write of a value below 4 to ``HEIGHT`` stores 4.
+
+An access to any other offset, or with ``apb_paddr[1:0]`` not zero, completes
+with ``apb_pslverr`` high, reads 0 and changes nothing.
+
+APB timing
+~~~~~~~~~~
+
+Every access takes exactly two ``apb_clk`` cycles (setup and access phase).
+``apb_pready`` is high in every access phase, whatever the core is doing,
+including while ``rst_n`` is held low. ``apb_prdata`` and ``apb_pslverr`` are
+valid in the access phase. While the APB domain is in reset ``apb_pready`` is
+low.
+
+Settings handover
+-----------------
+
+The registers ``CONTROL`` and ``HEIGHT`` are working copies. Writing
+``COMMIT[0] = 1`` copies both, in that cycle, into the committed set, which is
+held in the APB domain and returns to the reset values with ``apb_rst_n``.
+The committed set is then sent to the core as a whole through a
+request/acknowledge handshake. The core applies the latest set it has received
+at the next frame start, once the previous frame's last output has left, so a
+frame never mixes two settings.
+
+A send is started whenever one is pending and no handshake is outstanding. A
+send becomes pending on each commit, at the end of an APB reset, and when the
+core comes out of reset. The set sent is always the committed set at the time
+the send starts, so a commit made while a send is in flight is sent after it,
+and only committed values reach the core. ``COMMIT.BUSY`` is high from a commit
+until the core has received a set that includes it.
+
+When no handshake is outstanding a committed set reaches the core within 4
+``apb_clk`` cycles plus 4 ``clk`` cycles of the commit's access phase. A set is
+in force for a frame when the core has received it before the frame's first
+transfer is accepted.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=========================================  ================================================
+case                                       outcome
+=========================================  ================================================
+two writes to ``CONTROL`` then a commit    the second write's value is committed
+a write after a commit, before the send    not sent; the committed set is unchanged
+commit while a send is in flight           the newer set is sent after the current one
+                                           completes; the core applies the latest it has
+                                           received at its next frame start
+commit in the cycle ``apb_rst_n`` falls    lost; the reset values are sent after the reset
+commit while ``rst_n`` is low              completes on APB in two cycles; the set reaches
+                                           the core after its reset ends
+``rst_n`` alone                            the core returns to the reset values until the
+                                           committed set arrives, which is sent again after
+                                           the core's reset ends
+``apb_rst_n`` alone                        the registers and the committed set return to
+                                           the reset values, which are sent after the
+                                           reset; the core keeps its old set until then,
+                                           and never receives a mix of the two
+status event and ``STATUS`` write of 1     the flag is set: the event wins
+in the same cycle
+two status events of one kind              one flag; flags are sticky until written 1
+=========================================  ================================================
+
+Status
+~~~~~~
+
+The core reports each framing event to the APB domain through a second
+handshake. An event sets its flag in ``STATUS`` within 4 ``clk`` cycles plus 4
+``apb_clk`` cycles, and events that come while a report is in flight are
+gathered into the next one. Events of a core that is in reset are not reported.
+
+Resets
+------
+
+Each domain has its own reset synchroniser: ``rst_n`` and ``apb_rst_n`` assert
+their domain at once and release it on the second rising edge of the domain's
+clock after the port rises. In ``test_mode`` the synchronisers are bypassed and
+the ports reset their domains directly.
+
+=============  ====================  ================================================
+reset          minimum low time      what it does
+=============  ====================  ================================================
+``rst_n``      4 ``clk`` cycles      clears the core: ``in_ready`` and
+                                     ``out_valid`` low, the frame abandoned, the
+                                     pipeline emptied, settings at reset values,
+                                     status handshake idle
+``apb_rst_n``  4 ``apb_clk`` cycles  clears the registers, the committed set and
+                                     both handshakes on the APB side
+=============  ====================  ================================================
+
+The core's "out of reset" indication is held low for 16 ``clk`` cycles after its
+reset releases, so the APB side sees every core reset that meets the minimum
+length. After a reset ends, the first transfer on each port is accepted normally
+in the first cycle in which its ready is high: ``in_ready`` is high from the
+third rising edge of ``clk`` after ``rst_n`` rises, and ``apb_pready`` from the
+third rising edge of ``apb_clk`` after ``apb_rst_n`` rises. After a core reset
+the input is outside a frame, so transfers are dropped until one carries
+``in_sof``.

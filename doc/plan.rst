@@ -1,0 +1,261 @@
+Diver-DBN design plan
+=====================
+
+Diver-DBN removes banding from one 960-column strip of a 4K panel. It receives
+10-bit RGB at two pixels per clock, finds runs of equal pixels that are bounded
+by small code steps (band contours), rebuilds a 12-bit linear ramp across each
+run in both directions, and passes 12-bit RGB at two pixels per clock to the FRC
+and dither stage. The chip carries four instances, one per strip. This document
+is the specification of the block. The ports, registers and handshakes are
+specified in the interface notes (*Diver-DBN interface*), and chip-level
+integration is covered in *Diver-DBN integration notes*.
+
+Each strip arrives with 32 guard columns on either side, so an input line has
+1,024 columns (512 transfers) and an output line 960 columns (480 transfers).
+Output column ``x`` (0 to 959) is input column ``x + 32``. The guard columns are
+used as context and are never output.
+
+Terms
+-----
+
+Pixels are named by their input column ``c`` (0 to 1023) and their row ``r``
+within the frame (0 to ``H - 1``, where ``H`` is the programmed frame height).
+A pixel has three channels R, G and B of 10 bits each. ``W`` is the horizontal
+look-ahead (the RTL parameter ``LOOKAHEAD``), an even number from 24 to 32.
+``T`` is the programmed threshold, 0 to 15.
+
+Function
+--------
+
+Steps
+~~~~~
+
+A step is the change between two neighbouring pixels, along a row (pixel ``c``
+to pixel ``c + 1``) or along a column (row ``r`` to row ``r + 1``). For each
+channel the signed difference ``d = next - previous`` is formed, and ``m`` is the
+largest ``|d|`` over the three channels. The step is
+
+* flat when ``m = 0``,
+* a contour when ``1 <= m <= T``,
+* an edge when ``m > T``.
+
+With ``T = 0`` every change is an edge and the filter passes the whole frame
+unchanged. A contour step has ``|d| <= 15`` in every channel, so its differences
+fit in 5 bits with sign.
+
+Runs
+~~~~
+
+A run is a maximal stretch of equal pixels along a row or a column, so it is
+bounded by non-flat steps or by the ends of the line or frame. For a pixel we
+use these quantities, separately for the horizontal and the vertical run that
+contains it:
+
+=========  ==================================================================
+``a``      position in the run: pixels (rows) from the run's first pixel
+``S``      start half step per channel, ``2 * d`` of the step into the run if
+           that step is a contour, else 0 (edge, line start or frame start)
+``E``      end half step per channel, ``2 * d`` of the step out of the run if
+           that step is a contour, else 0 (edge, line end or frame end)
+``L``      run length, known only when the run's end is in view
+``P``      previous run length: the length of the run just before this one on
+           the same line or column, 0 if there is none
+=========  ==================================================================
+
+``S`` and ``E`` are in 12-bit codes. A 10-bit step of ``d`` is ``4 * d`` in
+12-bit codes, and half of that is ``2 * d``.
+
+A run is a band run when its start step is a contour, or when its end is in view
+and its end step is a contour.
+
+End in view
+~~~~~~~~~~~
+
+The block sees a limited distance ahead. Horizontally it sees the ``W`` pixels
+to the right of the pixel, so the step out of the run is in view when it lies
+between columns ``c + j - 1`` and ``c + j`` for some ``j`` from 1 to ``W``.
+Vertically it sees the four rows below, so the end is in view when the step
+between rows ``r + j - 1`` and ``r + j`` is non-flat for some ``j`` from 1 to 4,
+or when ``r + j = H`` (the frame end). The smallest such ``j`` is the end's
+distance, and ``L = a + j``. We write ``V`` for the view (``W`` horizontally, 4
+vertically).
+
+The line end is never in view for an output pixel, because the last output pixel
+is input column 991 and ``991 + 32 = 1023``. A horizontal run that reaches the
+line end is therefore always predicted.
+
+Lengths and reciprocals
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Lengths that are divided by are held in an 8-bit floating-point form with a
+3-bit exponent ``e`` and a 5-bit mantissa ``m``, whose value is ``m << e``.
+Values below 32 are exact with ``e = 0``. A larger integer ``n`` is converted
+by truncation: ``e`` is the bit length of ``n`` less 5 and ``m = n >> e``.
+Values above ``31 << 7 = 3968`` saturate at ``e = 7``, ``m = 31``. The relative
+error of a converted length is below 1/16.
+
+The reciprocal table holds ``R[m] = round(8192 / m)`` for ``m`` from 1 to 31
+(``R[1] = 8192``, ``R[3] = 2731``, ``R[31] = 264``). Two fractions are formed
+from it, both in units of 1/256 and never above 256:
+
+* the centre fraction of pixel ``k`` of a span ``n``:
+  ``g(k, n) = ((2k + 1) * R[m]) >> (6 + e)``, which approximates
+  ``256 * (k + 0.5) / n``;
+* the boundary fraction ``b(k, n) = (k * R[m]) >> (5 + e)``, which approximates
+  ``256 * k / n``.
+
+Both are 256 when ``n`` is 0 or when ``k`` is at least the decoded ``n``, and
+are clamped to 256 otherwise.
+
+The ramp
+~~~~~~~~
+
+The offset of a pixel in one direction moves linearly from a level ``A`` to a
+level ``B`` across a span of ``n`` pixels, in which the pixel has index ``k``.
+The offset, in 1/256 of a 12-bit code, is::
+
+    O = 256 * A + (B - A) * g(k, n)
+
+for each channel, with ``A`` and ``B`` integers. Three cases choose ``A``,
+``B``, ``n`` and ``k``.
+
+1. End in view, ``L <= V``. The whole run is in view: ``A = -S``, ``B = E``,
+   ``n = L``, ``k = a``.
+2. End in view, ``L > V``. The end came into view ``V`` pixels before it, at run
+   position ``a0 = L - V``. Up to there the ramp followed the prediction below,
+   so we start from the predicted level at that boundary and ramp to the true
+   end over the last ``V`` pixels: ``A = -S + round8(2 * S * b(a0, P))``,
+   ``B = E``, ``n = V``, ``k = V - j``.
+3. End not in view. The run is predicted to last ``P`` pixels and to end at a
+   step equal to its start: ``A = -S``, ``B = S``, ``n = P``, ``k = a``. A run
+   that outlasts its prediction holds the end level ``S`` because the fraction
+   stops at 256.
+
+``round8(x)`` is ``(x + 128) >> 8`` with an arithmetic shift. Lengths
+``L <= 32`` are exact in the floating-point form, ``V`` is exact, and ``P`` is
+converted with truncation.
+
+Case 2 keeps the ramp continuous when the true end differs from the prediction.
+Take ``W = 32``, a previous run of 200 columns, a current run of 60 and steps of
++8 codes at both ends (``S = E = 16``). Column 27 of the run is predicted:
+``-16 + 32 * 55 / 400 = -11.6``. At column 28 the end comes into view with
+``a0 = 28``, ``A = -16 + round8(32 * 35) = -12``, and the offset is
+``-12 + 28 * 1 / 64 = -11.6``. The ramp then reaches +16 at the run's far
+boundary.
+
+Blend, invariants and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``Oh`` and ``Ov`` the horizontal and vertical offsets and ``Bh``, ``Bv``
+their band-run flags, the blended offset is ``(Oh + Ov) >> 1`` when both are set,
+the one that is set when only one is, and 0 when neither is. The output channel
+is ``clamp(4 * v + round8(O), 0, 4095)``.
+
+A pixel leaves as ``4 * v`` (its input with two zero bits appended below) when
+any of these holds:
+
+* bypass is set,
+* the step into it or out of it along its row is an edge,
+* the step out of it along its column is an edge, with ``r + 1 < H``,
+* it is the first pixel of its vertical run (``a = 0``) and that run began at an
+  edge.
+
+A pixel in no band run gets ``O = 0`` and also leaves as ``4 * v``. Input 1023
+therefore leaves as 4092. We read the requirement that such pixels pass
+"zero-extended" this way because the ramp's levels are on the 12-bit scale, and
+bypass gives the same value for every pixel.
+
+Horizontal tracking
+~~~~~~~~~~~~~~~~~~~
+
+The horizontal tracker runs over all 1,024 columns of every output row,
+including the guard columns. The run that starts at column 0 has ``S = 0`` and
+``P = 0``. ``a`` and ``P`` are exact integers, and ``P`` is converted to the
+floating-point form only for the reciprocal.
+
+Vertical tracking
+~~~~~~~~~~~~~~~~~
+
+The vertical tracker keeps one 32-bit word for each column in the state memories
+(even columns in ``u_vs_even``, odd ones in ``u_vs_odd``, address = column pair):
+
+=========  ======  ===========================================================
+bits       field   content
+=========  ======  ===========================================================
+[7:0]      count   ``a``, rows since the run's first row, floating-point form
+                   (``e`` in [7:5], ``m`` in [4:0])
+[15:8]     prev    ``P``, floating-point form
+[30:16]    step    ``S / 2`` per channel, 5 bits with sign each, R in [30:26],
+                   G in [25:21], B in [20:16]
+[31]       edge    the run began at an edge
+=========  ======  ===========================================================
+
+For output row 0 the word read is ignored and taken as all zeros. After row
+``r`` the word for row ``r + 1`` is written. With the step from row ``r`` to
+``r + 1``:
+
+* flat: ``count`` is incremented as below, and the other fields are kept;
+* contour: ``count = 0``, ``prev = float(decode(count) + 1)``, ``step = d``,
+  ``edge = 0``;
+* edge: ``count = 0``, ``prev = float(decode(count) + 1)``, ``step = 0``,
+  ``edge = 1``.
+
+The increment of ``count`` is gated so that the stored value tracks the true
+count within one unit of its last bit. With ``count = (e, m)``, it happens only
+when the low ``e`` bits of the row index ``r`` are zero. Then ``m`` rises by one, and
+``m = 32`` becomes ``e + 1``, ``m = 16``. At ``e = 7``, ``m = 31`` the count
+stays. Counts are exact up to 31, and a count near 1,000 (``e = 5``) is off by
+at most 31 rows in either direction. Storing ``count`` exactly would need 12 bits, and the
+word has none to spare.
+
+Rows at and beyond ``H`` (the flush rows) are never looked at: the frame end
+bounds every vertical run, and the word written after the last row is not read
+again before the next frame's row 0.
+
+Bypass and settings
+~~~~~~~~~~~~~~~~~~~
+
+A frame is processed with one set of settings (bypass, threshold, height). The
+set in force is the latest one that the core has received before the frame's
+first transfer is accepted, as the interface notes define.
+
+Framing
+-------
+
+A line has exactly 512 transfers, the last marked by ``in_eol``. Row 0 starts
+with ``in_sof``. The block repairs malformed input as follows, and sets the
+named status flag for each case.
+
+==========================  ==================================================
+case                        outcome
+==========================  ==================================================
+short line                  ``in_eol`` before the 512th transfer: the line is
+                            padded to 512 transfers by repeating its last pair,
+                            with ``in_ready`` low while the pad is inserted.
+                            Flag ``SHORT_LINE``.
+long line                   no ``in_eol`` on the 512th transfer: later
+                            transfers are accepted and dropped up to and
+                            including the next one with ``in_eol``. Flag
+                            ``LONG_LINE``.
+missing start of frame      a transfer without ``in_sof`` while no frame is
+                            open (after reset, or after the last row of a
+                            frame): it is accepted and dropped. Flag
+                            ``MISSING_SOF``.
+early start of frame        ``in_sof`` while a frame is open before its last
+                            row: a line in progress is first completed as a
+                            short line, the frame ends without a flush, the
+                            outputs already triggered drain, and the transfer
+                            with ``in_sof`` starts the next frame. Flag
+                            ``EARLY_SOF``.
+==========================  ==================================================
+
+A frame that ends early with ``R`` rows received (counting a padded line) gives
+output rows 0 to ``R - 5``, identical to the first ``R - 4`` rows of the frame
+that would have followed, and no others. A core reset in mid-frame is the
+common cause: the block then drops transfers until the next ``in_sof``.
+
+Pipeline
+--------
+
+To be completed with the RTL: stage budget ``W/2 + D <= 40``, trigger, flush
+pacing, and the memory access schedule.
