@@ -141,7 +141,8 @@ Take ``W = 32``, a previous run of 200 columns, a current run of 60 and steps of
 ``-16 + 32 * 55 / 400 = -11.6``. At column 28 the end comes into view with
 ``a0 = 28``, ``A = -16 + round8(32 * 35) = -12``, and the offset is
 ``-12 + 28 * 1 / 64 = -11.6``. The ramp then reaches +16 at the run's far
-boundary.
+boundary. In the exact integers the two offsets are ``O = -2976`` and
+``O = -2960``, and both pixels leave as ``4 * v - 12``.
 
 Blend, invariants and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,6 +209,10 @@ stays. Counts are exact up to 31, and a count near 1,000 (``e = 5``) is off by
 at most 31 rows in either direction. Storing ``count`` exactly would need 12 bits, and the
 word has none to spare.
 
+For the pixels of row ``r``, ``a`` and ``P`` are the decoded ``count`` and
+``prev`` of the word read, so ``L = decode(count) + j`` and case 2 takes
+``a0 = decode(count) + j - 4``.
+
 Rows at and beyond ``H`` (the flush rows) are never looked at: the frame end
 bounds every vertical run, and the word written after the last row is not read
 again before the next frame's row 0.
@@ -236,17 +241,21 @@ short line                  ``in_eol`` before the 512th transfer: the line is
 long line                   no ``in_eol`` on the 512th transfer: later
                             transfers are accepted and dropped up to and
                             including the next one with ``in_eol``. Flag
-                            ``LONG_LINE``.
+                            ``LONG_LINE``, raised at the 512th transfer. A
+                            dropped transfer with ``in_sof`` ends the drop
+                            and is taken as a start of frame.
 missing start of frame      a transfer without ``in_sof`` while no frame is
                             open (after reset, or after the last row of a
                             frame): it is accepted and dropped. Flag
                             ``MISSING_SOF``.
-early start of frame        ``in_sof`` while a frame is open before its last
-                            row: a line in progress is first completed as a
-                            short line, the frame ends without a flush, the
-                            outputs already triggered drain, and the transfer
-                            with ``in_sof`` starts the next frame. Flag
-                            ``EARLY_SOF``.
+early start of frame        ``in_sof`` while a frame is open and its last
+                            row is not complete: a line in progress is first
+                            completed as a short line (flag ``SHORT_LINE``
+                            too), the frame ends without a flush, the outputs
+                            already triggered drain, and the transfer with
+                            ``in_sof`` starts the next frame. Flag
+                            ``EARLY_SOF``. If the padded line is the frame's
+                            last row, the frame ends normally with its flush.
 ==========================  ==================================================
 
 A frame that ends early with ``R`` rows received (counting a padded line) gives
@@ -257,5 +266,90 @@ common cause: the block then drops transfers until the next ``in_sof``.
 Pipeline
 --------
 
-To be completed with the RTL: stage budget ``W/2 + D <= 40``, trigger, flush
-pacing, and the memory access schedule.
+Data flow
+~~~~~~~~~
+
+The input port registers each accepted transfer, counts pairs and rows, and
+repairs the framing. Each transfer becomes a slot: column pair ``p`` of input
+row ``y``. The slot reads all eight line-buffer macros at address ``p``, which
+give rows ``y - 1`` to ``y - 4``, and the transfer itself is written into line
+buffer ``y mod 4`` at ``p`` a fixed number of clocks later. Together with the
+current row the five rows form the window, and output row ``r = y - 4`` is its
+oldest row.
+
+The vertical tracker works on slot ``p`` as it arrives: it reads the state word
+of pair ``p``, looks at the four rows below the output row, and writes the new
+word back. Its results then travel with the pixels through the horizontal
+window, a shift register that moves only when a slot arrives. The horizontal
+tracker needs ``W`` pixels of look-ahead, so output pair ``q`` (input pair
+``q + 16``) is produced when slot ``q + 16 + W/2`` enters the window. We call
+that slot the trigger. After the trigger every stage advances on each clock
+that is not stalled, so output pair ``q`` leaves exactly ``D`` clocks after its
+trigger, and the tail of a line drains through any gap before the next line.
+
+Stage budget
+~~~~~~~~~~~~
+
+The latency limit is four input line periods plus 40 clocks, so
+``W/2 + D <= 40``. We use the whole budget, ``D = 40 - W/2`` (24 at ``W = 32``),
+split as below. Counting clock edges from the trigger's acceptance:
+
+=====================  ======  ===============================================
+part                   clocks  content
+=====================  ======  ===============================================
+input and line buffer  6       input register, read address, macro access,
+                               capture at the macro pins, transport, window
+filter                 17      ``33 - W/2`` at other look-aheads
+output port            1       output register
+=====================  ======  ===============================================
+
+Memory access schedule
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every slot reads all eight line-buffer macros and both state macros at its own
+pair, and writes one line-buffer pair and one state pair some clocks later at an
+older pair. Because every line is exactly 512 transfers (short lines are padded
+and long ones cut), a pair is read again at the earliest 512 slots later, so no
+macro ever reads and writes one address in the same cycle. The SRAM wrapper
+asserts this in simulation. Macros are enabled only for valid slots, and no
+read is issued while the pipeline is stalled, so ``DOUT`` holds the last read
+until its capture register takes it.
+
+Stalls
+~~~~~~
+
+A stall comes only from the output. ``out_ready`` is registered, the stall
+reaches every stage one clock later through clock gates, and the output skid
+holds the pair that was in flight. ``in_ready`` is registered too and falls
+with the stall, and the input skid takes the one transfer that may still arrive.
+
+Frame start, end and flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first four rows of a frame only fill the line buffers. After the last row
+the block flushes four more rows from the line buffers. Each flush row starts
+one input line period after the one before it, measured between the first
+transfers of the frame's last two rows, and sends its 512 slots at one a clock.
+The last four output rows therefore leave at the same latency as the others.
+``in_ready`` stays low from the end of the last row until the flush's last
+output has left and the next settings are applied. The upstream must therefore
+leave four line periods plus 40 clocks of vertical blanking between frames
+(a strip at 60 Hz has about 90 lines of it).
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+With back-to-back transfers, pixel ``c`` of row ``y`` and its trigger in row
+``y + 4`` are ``4`` line periods plus ``W/2`` clocks apart, and the output
+leaves ``D`` clocks after the trigger. Latency is therefore four line periods
+plus ``W/2 + D = 40`` clocks for every pixel. An output line starts
+``16 + W/2 + D = 56`` clocks after the first transfer of the input line four
+rows below.
+
+The block accepts one transfer, two pixels, per clock: 2 / 8.47 ns = 236.1
+Mpixel/s. A strip needs 1,024 x 2,160 x 60 = 133 Mpixel/s averaged over the
+frame, guard columns included. Within a line the rate is higher because of
+vertical blanking: at the usual 2,250 total lines a line lasts 7.4 us, and its
+1,024 pixels need 138 Mpixel/s, still well below what the block takes.
+The workload's throughput figure divides by the clocks in which
+``in_valid`` was high, so line blanking does not count against it.

@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and
+a second set of cases was worked through the plan afterwards. Each row gives the
+failing case, its severity, the fix now in the specification (or the reason
+for none) and the test or run that covers it. Bench runs are named by their
+``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The pipeline had no rule for clocks without an input pair. With 362
+       clocks of line blanking, output pairs 456 to 479 waited through the gap;
+       advancing on every clock instead re-read address 511 while it was
+       written.
+     - serious
+     - Every stage carries a valid bit, only the horizontal window shifts on
+       an arriving pair, and every other stage advances on each clock that is
+       not stalled. Macros are enabled only for valid slots.
+     - ``workload`` (line blanking, latency spread 0), ``stalls`` (random gaps
+       and output stalls against the model)
+   * - R2
+     - A contour run that ended at an edge was ramped halfway across the edge
+       (columns 10 to 19 at 100 between 99 and 300 ramped toward 200), and the
+       vertical count ran from a contour above an intervening edge.
+     - serious
+     - An end at an edge, line end or frame end adds no half step. The vertical
+       state counts rows since the last step of either kind and keeps an edge
+       flag.
+     - ``contours`` (horizontal and vertical cases against the model), the
+       bench's edge invariant on every pixel of every run
+   * - R3
+     - With back-to-back frames a new bypass setting reached the tail of the
+       previous frame.
+     - serious
+     - ``in_ready`` stays low after the flush until the last output has left,
+       and the new set is applied only then.
+     - ``settings`` (bypass and threshold changed between frames at the
+       shortest blanking, each frame bit-exact)
+   * - R4
+     - An APB write could wait forever on a core held in reset, and a core
+       reset lost the settings.
+     - serious
+     - The registers live in the APB domain and every access takes two
+       cycles. A commit sends the whole set, and a copy is sent again after
+       each reset of either domain.
+     - ``resets`` (accesses while ``rst_n`` is low, core reset after bypass)
+   * - R5
+     - An APB reset alone left the copies out of step, and could change the
+       transfer bus while the core captured it.
+     - serious
+     - The transfer register has no reset and loads only while no request is
+       outstanding. The reset values are sent after an APB reset.
+     - ``resets`` (APB reset swept across a handover, old set or reset values
+       and never a mix)
+   * - R6
+     - The latency figure did not say which column it counted from.
+     - serious
+     - Latency is counted per pixel. The integration notes give the line-start
+       offset of 56 clocks.
+     - ``workload`` (``latency_clocks``, ``latency_spread_clocks``)
+   * - R7
+     - Flush rows sent at one pair a clock left the last four rows early.
+     - serious
+     - Each flush row starts one measured line period after the one before.
+     - ``workload`` (latency spread 0 over every row)
+   * - R8
+     - A short line made a line buffer read and write one address in one
+       cycle.
+     - serious
+     - Short lines are padded to 512 transfers and long ones cut, each with a
+       status flag.
+     - ``framing`` (SRAM collision assertion live, output framing checked)
+   * - R9
+     - One idle clock a line made the throughput figure miss 236.
+     - minor
+     - The figure divides by the clocks in which ``in_valid`` was high.
+     - ``workload``
+   * - R10
+     - The flush costs four line periods between frames.
+     - minor
+     - None. Two pixels a clock is sustained within a frame, and the interface
+       notes state the blanking that the upstream must leave.
+     - ``settings`` (shortest blanking)
+   * - R11
+     - A "transfer during flush" flag could never fire.
+     - minor
+     - Dropped. The flags are short line, long line, early and missing start
+       of frame.
+     - ``framing``
+   * - R12
+     - 8-bit saturating run lengths stopped long vertical ramps at row 255.
+     - minor
+     - Both lengths use an 8-bit floating-point form.
+     - ``contours`` (runs longer than 255 rows)
+   * - R13
+     - An update spread over several registers could straddle a frame start.
+     - minor
+     - The commit register sends the whole set at once.
+     - ``settings``
+   * - R14
+     - The contour definition contradicted itself.
+     - minor
+     - Classification uses the largest absolute change over the channels.
+     - model tests, ``contours``
+   * - R15
+     - The west macro region was about 1 um over, and 3:2 was set on the core.
+     - minor
+     - The die is 3:2, and the west strip and gaps leave a 40 um keep-out east
+       of the odd macros.
+     - floorplan check in CI
+   * - R16
+     - The limits locked no corner.
+     - minor
+     - The three corners are locked, and the ECO gives its Liberty and
+       extraction rules through second entries of the same names.
+     - sign-off ``corners``
+   * - R17
+     - The west input budget was overstated.
+     - minor
+     - About 2.4 ns from pin to D. Port registers are placed next to their
+       pins and kept near the mean clock arrival.
+     - sign-off ``clocks`` and ``slack``
+   * - R18
+     - ``cells = 60000`` lets synthesis reach 90,000 cells.
+     - minor
+     - None. The planned size is 30,000 and is measured at every synthesis.
+     - synthesis cell count in each run record
+   * - R19
+     - "Zero-extended" has two readings.
+     - minor
+     - The specification states four times the input (1023 leaves as 4092).
+     - ``settings`` (bypass), model tests
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Rows since the last step, stored in a short floating-point form and
+       incremented by one each row, freeze at 32 because 33 is not
+       representable.
+     - serious
+     - The increment is gated by the low exponent bits of the row index, so
+       the count stays within one unit of its last bit.
+     - model tests (runs of 100 to 2,160 rows), ``contours``
+   * - S2
+     - Adjacent strips compute different ramps for a band that crosses the
+       seam, because each sees a different part of the previous run.
+     - serious
+     - Open. A fix needs both strips to derive the offset near the seam from
+       the 64 columns that both receive. It is listed as open.
+     - none yet
+   * - S3
+     - A core reset in mid-frame leaves the block counting rows of a frame it
+       no longer knows, and an early start of frame could hang the input.
+     - serious
+     - Outside a frame transfers are dropped until ``in_sof``. An early start
+       of frame ends the old frame without a flush and starts the new one.
+     - ``framing``, ``resets``
+   * - S4
+     - A reset or a deferred commit could send half-written settings.
+     - serious
+     - A committed set, written in one cycle by each commit, is the only
+       source of the transfer register, with a pending flag for commits made
+       while a send is in flight.
+     - ``resets``, ``settings``
+   * - S5
+     - The ramp jumped inside a run when its true end came into view.
+     - serious
+     - From the point where the end comes into view, the ramp runs from the
+       predicted level at that point to the true end.
+     - model tests (the worked example), ``contours``
