@@ -109,7 +109,8 @@ offset   name         access  fields (reset value)
 0x010    ``ID``       RO      0x44424E00 plus ``LOOKAHEAD`` (0x44424E20 at 32)
 =======  ===========  ======  =======================================================
 
-A write of a value below 4 to ``HEIGHT`` stores 4.
+A write of a value below 4 to ``HEIGHT`` stores 4, and one above 4092 stores
+4092, because the row count of a frame runs to ``H + 3`` in 12 bits.
 
 An access to any other offset, or with ``apb_paddr[1:0]`` not zero, completes
 with ``apb_pslverr`` high, reads 0 and changes nothing.

@@ -104,8 +104,9 @@ from it, both in units of 1/256 and never above 256:
 * the boundary fraction ``b(k, n) = (k * R[m]) >> (5 + e)``, which approximates
   ``256 * k / n``.
 
-Both are 256 when ``n`` is 0 or when ``k`` is at least the decoded ``n``, and
-are clamped to 256 otherwise.
+Both are 256 when ``n`` is 0 or when ``k`` is at least the decoded ``n``. Below
+the decoded ``n`` neither formula exceeds 256, and ``g`` reaches it only for a
+few long spans (``n = 448``, ``k = 447``).
 
 The ramp
 ~~~~~~~~
@@ -277,15 +278,17 @@ buffer ``y mod 4`` at ``p`` a fixed number of clocks later. Together with the
 current row the five rows form the window, and output row ``r = y - 4`` is its
 oldest row.
 
-The vertical tracker works on slot ``p`` as it arrives: it reads the state word
-of pair ``p``, looks at the four rows below the output row, and writes the new
-word back. Its results then travel with the pixels through the horizontal
-window, a shift register that moves only when a slot arrives. The horizontal
-tracker needs ``W`` pixels of look-ahead, so output pair ``q`` (input pair
-``q + 16``) is produced when slot ``q + 16 + W/2`` enters the window. We call
-that slot the trigger. After the trigger every stage advances on each clock
-that is not stalled, so output pair ``q`` leaves exactly ``D`` clocks after its
-trigger, and the tail of a line drains through any gap before the next line.
+As slot ``p`` arrives, the vertical tracker finds the first non-flat step
+below each pixel within the four rows of the window (or the frame end), and that
+run end travels with the pixels through the horizontal window, a shift register
+that moves only when a slot arrives. The horizontal tracker needs ``W`` pixels
+of look-ahead, so output pair ``q`` (input pair ``q + 16``) is produced when
+slot ``q + 16 + W/2`` enters the window. We call that slot the trigger. At the
+trigger the vertical tracker reads the state words of output pair ``q`` and
+writes them back three clocks later, so only the 480 output pairs keep state.
+After the trigger every stage advances on each clock that is not stalled, so
+output pair ``q`` leaves exactly ``D`` clocks after its trigger, and the
+tail of a line drains through any gap before the next line.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -306,10 +309,11 @@ output port            1       output register
 Memory access schedule
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every slot reads all eight line-buffer macros and both state macros at its own
-pair, and writes one line-buffer pair and one state pair some clocks later at an
-older pair. Because every line is exactly 512 transfers (short lines are padded
-and long ones cut), a pair is read again at the earliest 512 slots later, so no
+Every slot reads all eight line-buffer macros at its own pair and writes one
+line-buffer pair some clocks later at an older pair. Each trigger slot reads
+both state macros at its output pair and writes them three clocks later. Because
+every line is exactly 512 transfers (short lines are padded and long ones cut),
+a pair is read again at the earliest 512 slots later, so no
 macro ever reads and writes one address in the same cycle. The SRAM wrapper
 asserts this in simulation. Macros are enabled only for valid slots, and no
 read is issued while the pipeline is stalled, so ``DOUT`` holds the last read

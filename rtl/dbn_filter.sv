@@ -1,0 +1,257 @@
+// Filter datapath from the window slots to the output pairs. Each slot enters
+// the horizontal window with its steps and the run end below each pixel. The
+// trigger slot, LOOKAHEAD/2 pairs ahead of an output pair, starts both ramps
+// for that pair, after which every stage advances on each clock that is not
+// stalled and dp_valid rises 33 - LOOKAHEAD/2 clocks after the trigger.
+module dbn_filter #(
+  parameter int LOOKAHEAD = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             advance,
+  input  logic [3:0]       cfg_threshold,
+  input  logic             cfg_bypass,
+  input  logic [11:0]      cfg_height,
+  input  logic             win_valid,
+  input  logic [8:0]       win_pair,
+  input  logic [11:0]      win_row,
+  input  logic [4:0][59:0] win_pixels,
+  output logic             dp_valid,
+  output logic [71:0]      dp_data,
+  output logic             dp_sof,
+  output logic             dp_eol
+);
+
+  localparam int HALF = LOOKAHEAD / 2;
+  localparam int FIRST_TRIGGER = 16 + HALF;
+  localparam int LAST_TRIGGER = 495 + HALF;
+  localparam int STAGES = 33 - HALF;
+
+  // Clocks
+  logic shift;
+  logic window_clk;
+  logic pipe_clk;
+
+  assign shift = advance && win_valid;
+
+  dbn_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(shift),
+    .test_enable(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  dbn_clock_gate u_pipe_gate (
+    .clk(clk),
+    .enable(advance),
+    .test_enable(scan_en),
+    .gated_clk(pipe_clk)
+  );
+
+  // Trigger and framing flags, stage 0 to the output
+  logic trigger;
+  logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] stage_sof;
+  logic [STAGES-1:0] stage_eol;
+
+  assign trigger = win_valid && win_row >= 12'd4 && win_pair >= 9'(FIRST_TRIGGER) && win_pair <= 9'(LAST_TRIGGER);
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], trigger};
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    stage_sof <= {stage_sof[STAGES-2:0], win_row == 12'd4 && win_pair == 9'(FIRST_TRIGGER)};
+    stage_eol <= {stage_eol[STAGES-2:0], win_pair == 9'(LAST_TRIGGER)};
+  end
+
+  assign dp_valid = stage_valid[STAGES-1];
+  assign dp_sof = stage_sof[STAGES-1];
+  assign dp_eol = stage_eol[STAGES-1];
+
+  // Vertical runs, window and stages 0 to 2
+  logic [1:0][14:0] vertical_start_delta;
+  logic [1:0][14:0] vertical_end_delta;
+  logic [1:0][4:0] vertical_position;
+  logic [1:0][2:0] vertical_position_shift;
+  logic [1:0][1:0] vertical_back;
+  logic [1:0][4:0] vertical_mantissa;
+  logic [1:0][2:0] vertical_exponent;
+  logic [1:0] vertical_full;
+  logic [1:0] vertical_boundary;
+  logic [1:0][2:0] vertical_distance;
+  logic [1:0] vertical_band;
+  logic [1:0] vertical_hold;
+
+  dbn_vrun_track #(
+    .LOOKAHEAD(LOOKAHEAD)
+  ) u_vrun (
+    .clk(clk),
+    .window_clk(window_clk),
+    .pipe_clk(pipe_clk),
+    .rst_n(rst_n),
+    .advance(advance),
+    .shift(shift),
+    .trigger(trigger),
+    .threshold(cfg_threshold),
+    .height(cfg_height),
+    .slot_pair(win_pair),
+    .slot_row(win_row),
+    .slot_pixels(win_pixels),
+    .start_delta(vertical_start_delta),
+    .end_delta(vertical_end_delta),
+    .position(vertical_position),
+    .position_shift(vertical_position_shift),
+    .back(vertical_back),
+    .mantissa(vertical_mantissa),
+    .exponent(vertical_exponent),
+    .full(vertical_full),
+    .boundary(vertical_boundary),
+    .distance(vertical_distance),
+    .band(vertical_band),
+    .hold(vertical_hold)
+  );
+
+  // Horizontal runs, stages 1 and 2
+  logic [59:0] window_pixels;
+  logic [1:0][9:0] ramp_position;
+  logic [1:0][4:0] ramp_mantissa;
+  logic [1:0][2:0] ramp_exponent;
+  logic [1:0] ramp_full;
+  logic [1:0] ramp_boundary;
+  logic [1:0][5:0] ramp_distance;
+  logic [1:0][14:0] ramp_start_delta;
+  logic [1:0][14:0] ramp_end_delta;
+  logic [1:0] horizontal_band;
+  logic [1:0] horizontal_hold;
+
+  dbn_hrun_track #(
+    .LOOKAHEAD(LOOKAHEAD)
+  ) u_hrun (
+    .window_clk(window_clk),
+    .pipe_clk(pipe_clk),
+    .threshold(cfg_threshold),
+    .slot_pair(win_pair),
+    .slot_pixels(win_pixels[0]),
+    .pixels(window_pixels),
+    .position(ramp_position),
+    .mantissa(ramp_mantissa),
+    .exponent(ramp_exponent),
+    .full(ramp_full),
+    .boundary(ramp_boundary),
+    .distance(ramp_distance),
+    .start_delta(ramp_start_delta),
+    .end_delta(ramp_end_delta),
+    .band(horizontal_band),
+    .hold(horizontal_hold)
+  );
+
+  // Ramps, stages 3 to 7
+  logic [1:0][2:0][13:0] horizontal_offset;
+  logic [1:0][2:0][13:0] vertical_offset;
+
+  dbn_ramp_gen #(
+    .POSITION_WIDTH(10),
+    .EXPONENT_MAX(5),
+    .VIEW(LOOKAHEAD),
+    .DISTANCE_WIDTH(6),
+    .SHARED_BOUNDARY(1'b1)
+  ) u_ramp_h (
+    .clk(pipe_clk),
+    .position(ramp_position),
+    .position_shift('0),
+    .back('0),
+    .mantissa(ramp_mantissa),
+    .exponent(ramp_exponent),
+    .full(ramp_full),
+    .boundary(ramp_boundary),
+    .distance(ramp_distance),
+    .start_delta(ramp_start_delta),
+    .end_delta(ramp_end_delta),
+    .offset(horizontal_offset)
+  );
+
+  dbn_ramp_gen #(
+    .POSITION_WIDTH(5),
+    .EXPONENT_MAX(7),
+    .VIEW(4),
+    .DISTANCE_WIDTH(3),
+    .SHARED_BOUNDARY(1'b0)
+  ) u_ramp_v (
+    .clk(pipe_clk),
+    .position(vertical_position),
+    .position_shift(vertical_position_shift),
+    .back(vertical_back),
+    .mantissa(vertical_mantissa),
+    .exponent(vertical_exponent),
+    .full(vertical_full),
+    .boundary(vertical_boundary),
+    .distance(vertical_distance),
+    .start_delta(vertical_start_delta),
+    .end_delta(vertical_end_delta),
+    .offset(vertical_offset)
+  );
+
+  // Input pixels and flags alongside, stages 1 to 7
+  logic [7:1][59:0] pixels_pipe;
+  logic [7:3][1:0] pass_pipe;
+  logic [7:3][1:0] both_pipe;
+
+  always_ff @(posedge pipe_clk) begin
+    pixels_pipe <= {pixels_pipe[6:1], window_pixels};
+    pass_pipe <= {pass_pipe[6:3], horizontal_hold | vertical_hold | {2{cfg_bypass}}};
+    both_pipe <= {both_pipe[6:3], horizontal_band & vertical_band};
+  end
+
+  // Stage 8: blend and round
+  logic [1:0][2:0][6:0] rounded_offset;
+  logic [59:0] pixels_8;
+
+  for (genvar i = 0; i < 2; i++) begin : g_blend
+    for (genvar c = 0; c < 3; c++) begin : g_channel
+      logic signed [14:0] sum;
+      logic signed [14:0] blended;
+      logic signed [6:0] rounded;
+
+      // An offset without a band run is zero, so the sum covers the one-sided cases
+      assign sum = 15'($signed(horizontal_offset[i][c])) + 15'($signed(vertical_offset[i][c]));
+      assign blended = both_pipe[7][i] ? sum >>> 1 : sum;
+      assign rounded = 7'((blended + 15'sd128) >>> 8);
+
+      always_ff @(posedge pipe_clk) begin
+        rounded_offset[i][c] <= pass_pipe[7][i] ? 7'd0 : rounded;
+      end
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    pixels_8 <= pixels_pipe[7];
+  end
+
+  // Stage 9: four times the input plus the offset, clamped
+  logic [STAGES-1:9][71:0] result_pipe;
+  logic [1:0][2:0][11:0] result;
+
+  for (genvar i = 0; i < 2; i++) begin : g_result
+    for (genvar c = 0; c < 3; c++) begin : g_channel
+      logic signed [12:0] value;
+
+      assign value = $signed({1'b0, pixels_8[i*30 + c*10 +: 10], 2'b00}) + 13'($signed(rounded_offset[i][c]));
+      assign result[i][c] = value < 0 ? 12'd0 : value > 13'sd4095 ? 12'd4095 : value[11:0];
+    end
+  end
+
+  // The logic needs ten stages and the rest of 33 - LOOKAHEAD/2 are plain
+  // delay, which is cheapest here where the pair is narrowest.
+  always_ff @(posedge pipe_clk) begin
+    result_pipe <= {result_pipe[STAGES-2:9], result};
+  end
+
+  assign dp_data = result_pipe[STAGES-1];
+
+endmodule
