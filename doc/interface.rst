@@ -57,8 +57,9 @@ transfer of row 0 carries ``in_sof``. The frame height ``H`` comes from the
 except that ``in_ready`` is low
 
 * while the core is in reset,
-* one clock after ``out_ready`` is seen low (the stall reaches the input a
-  clock later, and one more transfer may be accepted in that clock),
+* in the clock after each edge at which ``out_ready`` is low, with or without
+  traffic (the stall reaches the input a clock later, and one more transfer may
+  be accepted in that clock),
 * while a short line is padded,
 * from the end of a frame's last row until its flush has finished, its last
   output has left and the next settings are applied,
@@ -119,8 +120,9 @@ APB timing
 ~~~~~~~~~~
 
 Every access takes exactly two ``apb_clk`` cycles (setup and access phase).
-``apb_pready`` is high in every access phase, whatever the core is doing,
-including while ``rst_n`` is held low. ``apb_prdata`` and ``apb_pslverr`` are
+``apb_pready`` is high in every cycle from the third rising edge of
+``apb_clk`` after the APB reset ends, whatever the core is doing, including
+while ``rst_n`` is held low. ``apb_prdata`` and ``apb_pslverr`` are
 valid in the access phase. While the APB domain is in reset ``apb_pready`` is
 low.
 
@@ -167,7 +169,9 @@ commit while ``rst_n`` is low              completes on APB in two cycles; the s
 ``apb_rst_n`` alone                        the registers and the committed set return to
                                            the reset values, which are sent after the
                                            reset; the core keeps its old set until then,
-                                           and never receives a mix of the two
+                                           and never receives a mix of the two. A status
+                                           report in flight when the reset falls is taken
+                                           again after it, so a flag can read 1 at once
 status event and ``STATUS`` write of 1     the flag is set: the event wins
 in the same cycle
 two status events of one kind              one flag; flags are sticky until written 1

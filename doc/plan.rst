@@ -250,13 +250,12 @@ missing start of frame      a transfer without ``in_sof`` while no frame is
                             frame): it is accepted and dropped. Flag
                             ``MISSING_SOF``.
 early start of frame        ``in_sof`` while a frame is open and its last
-                            row is not complete: a line in progress is first
-                            completed as a short line (flag ``SHORT_LINE``
-                            too), the frame ends without a flush, the outputs
+                            row has not ended: a line in progress is first
+                            completed by padding as a short line would be,
+                            the frame ends without a flush, the outputs
                             already triggered drain, and the transfer with
-                            ``in_sof`` starts the next frame. Flag
-                            ``EARLY_SOF``. If the padded line is the frame's
-                            last row, the frame ends normally with its flush.
+                            ``in_sof`` starts the next frame. Only
+                            ``EARLY_SOF`` is set.
 ==========================  ==================================================
 
 A frame that ends early with ``R`` rows received (counting a padded line) gives

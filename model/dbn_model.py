@@ -422,14 +422,10 @@ def process_stream(transfers, settings, lookahead=32):
             if frame is not None:
                 flags.add("EARLY_SOF")
                 if line:
-                    flags.add("SHORT_LINE")
                     pad_line()
                     frame["rows"].append(line_to_row(line))
                     line = []
-                received = len(frame["rows"])
-                height = frame["settings"][2]
-                close_frame(height if received == height
-                            else received - VERTICAL_VIEW)
+                close_frame(len(frame["rows"]) - VERTICAL_VIEW)
 
             index = min(frames_started, len(settings) - 1)
             frame = {"settings": settings[index], "rows": []}

@@ -332,7 +332,7 @@ def test_stream_early_sof():
     settings = [(4, 0, 10), (4, 1, 6)]
     out, flags = model.process_stream(transfers, settings)
 
-    assert flags == {"EARLY_SOF", "SHORT_LINE"}
+    assert flags == {"EARLY_SOF"}
     assert len(out) == (4 + 6) * 480
     assert [i for i, t in enumerate(out) if t[0]] == [0, 4 * 480]
     result = stream_rows(out)
@@ -346,16 +346,19 @@ def test_stream_early_sof_in_last_row():
     transfers = model.frame_transfers(rows)[:5 * 512 + 50]
     transfers += model.frame_transfers(build_frame(4))
     out, flags = model.process_stream(transfers, [(4, 0, 6), (4, 0, 4)])
-    assert flags == {"EARLY_SOF", "SHORT_LINE"}
-    assert len(out) == (6 + 4) * 480
-    assert stream_rows(out)[6:] == [[grey(800)] * 960] * 4
+    # the padded last row ends the frame early: rows 0 to H - 5 only, no flush
+    assert flags == {"EARLY_SOF"}
+    assert len(out) == (2 + 4) * 480
+    padded = rows[:5] + [rows[5][:100] + rows[5][98:100] * 462]
+    assert stream_rows(out)[:2] == model.process_frame(padded, 4, 0, 6)[:2]
+    assert stream_rows(out)[2:] == [[grey(800)] * 960] * 4
 
 
 def test_stream_early_sof_too_few_rows():
     transfers = model.frame_transfers(build_frame(3))[:2 * 512 + 9]
     transfers += model.frame_transfers(build_frame(4, 7))
     out, flags = model.process_stream(transfers, [(4, 0, 8), (4, 0, 4)])
-    assert flags == {"EARLY_SOF", "SHORT_LINE"}
+    assert flags == {"EARLY_SOF"}
     assert stream_rows(out) == [[grey(28)] * 960] * 4
 
 

@@ -239,10 +239,10 @@ module dbn_filter #(
 
   for (genvar i = 0; i < 2; i++) begin : g_result
     for (genvar c = 0; c < 3; c++) begin : g_channel
-      logic signed [12:0] value;
+      logic signed [13:0] value;
 
-      assign value = $signed({1'b0, pixels_8[i*30 + c*10 +: 10], 2'b00}) + 13'($signed(rounded_offset[i][c]));
-      assign result[i][c] = value < 0 ? 12'd0 : value > 13'sd4095 ? 12'd4095 : value[11:0];
+      assign value = $signed({2'b00, pixels_8[i*30 + c*10 +: 10], 2'b00}) + 14'($signed(rounded_offset[i][c]));
+      assign result[i][c] = value < 0 ? 12'd0 : value > 14'sd4095 ? 12'd4095 : value[11:0];
     end
   end
 
