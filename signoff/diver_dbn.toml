@@ -1,0 +1,49 @@
+include = "signoff/diver_dbn.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/diver_dbn/1_synth.v"
+odb = "build/diver_dbn/7_finish.odb"
+gds = "build/diver_dbn/7_finish.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/diver_dbn_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/diver_dbn_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Crossings between clk and apb_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.settings_request", "u_cfg_cdc.settings_acknowledge", "u_cfg_cdc.report_request", "u_cfg_cdc.report_acknowledge", "u_cfg_cdc.alive_count[4]"]
+reason = "levels of the two four-phase handshakes and the core's out-of-reset indication, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.transfer_bypass", "u_cfg_cdc.transfer_threshold", "u_cfg_cdc.transfer_height", "u_cfg_cdc.report"]
+reason = "held while the request is up and taken in one clock when the synchronised request rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "outside pins, each released through its own two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, so in shift the pins reset their flops directly; the tester holds them high"
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops before the power grid and the chains are stitched by location after global placement"
