@@ -19,24 +19,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.47, "target_ns": 8.47},
-    {"port": "apb_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.47,
+      "target_ns": 8.47
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "diver_dbn_tb",
-    "files": ["tb/diver_dbn_tb.sv"],
+    "files": [
+      "tb/diver_dbn_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=settings",
+      "+test=framing +seed=1",
+      "+test=contours",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dbn_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/diver_dbn/setup.tcl", "sdc": ["constraints/diver_dbn_func.sdc"]},
-  "goal": {"figure": "core_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/diver_dbn/setup.tcl",
+    "sdc": [
+      "constraints/diver_dbn_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,517 @@
+#!/usr/bin/env python3
+"""Writes the testbench vectors under tests/cases/ from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import dbn_model  # noqa: E402
+
+COMMAND = "python3 tests/gen_cases.py"
+HEADER = f"// generated from model/dbn_model.py by '{COMMAND}', do not edit\n"
+
+COLS = 1024
+PAIRS = 512
+OUT_PAIRS = 480
+DEFAULTS = (4, 0, 2160)
+
+SHORT_LINE, LONG_LINE, EARLY_SOF, MISSING_SOF = 1, 2, 4, 8
+
+
+# Pixels and images
+
+def rgb(r, g, b):
+    r, g, b = (min(1023, max(0, int(x))) for x in (r, g, b))
+    return (r << 20) | (g << 10) | b
+
+
+def grey(v):
+    return rgb(v, v, v)
+
+
+def blank(height, value=grey(512)):
+    return [[value] * COLS for _ in range(height)]
+
+
+def fill(rows, top, bottom, left, right, value):
+    for y in range(top, min(bottom, len(rows))):
+        for x in range(left, min(right, COLS)):
+            rows[y][x] = value(x, y) if callable(value) else value
+
+
+def banded(position, base, step, width):
+    """A smooth ramp quantised into bands of `width` pixels, `step` codes apart."""
+    return base + step * (position // width)
+
+
+def gradient_bands(rows, top, bottom, left, right, kind, base, steps, width):
+    def value(x, y):
+        position = {"horizontal": x - left, "vertical": y - top, "diagonal": (x - left) + 4 * (y - top)}[kind]
+        return rgb(*(banded(position, b, s, width) for b, s in zip(base, steps)))
+    fill(rows, top, bottom, left, right, value)
+
+
+def noise(rows, top, bottom, left, right, rng, centre, spread):
+    fill(rows, top, bottom, left, right,
+         lambda x, y: rgb(*(c + rng.randint(-spread, spread) for c in centre)))
+
+
+def random_walk(rows, top, bottom, left, right, rng, start, step_max):
+    for y in range(top, min(bottom, len(rows))):
+        value = [rng.randint(s - 100, s + 100) for s in start]
+        for x in range(left, min(right, COLS)):
+            if rng.random() < 0.15:
+                value = [v + rng.randint(-step_max, step_max) for v in value]
+                value = [min(1023, max(0, v)) for v in value]
+            rows[y][x] = rgb(*value)
+
+
+def random_image(height, rng):
+    return [[rng.getrandbits(30) for _ in range(COLS)] for _ in range(height)]
+
+
+def composite(height, seed):
+    """Sections of every kind of content side by side, so that one frame
+    exercises bands, edges, noise, flat areas and clamping."""
+    rng = random.Random(seed)
+    rows = blank(height, grey(300 + seed % 200))
+    gradient_bands(rows, 0, height, 0, 224, "diagonal", (200, 400, 600), (2, 1, -3), 9)
+    gradient_bands(rows, 0, height, 224, 416, "horizontal", (700, 300, 100), (1, 3, 2), 40)
+    gradient_bands(rows, 0, height, 416, 544, "vertical", (100, 500, 900), (3, -2, 1), 3)
+    noise(rows, 0, height, 544, 640, rng, (512, 512, 512), 3)
+    fill(rows, 0, height, 640, 704, grey(1021))
+    gradient_bands(rows, 0, height, 704, 800, "horizontal", (1015, 1017, 1019), (2, 2, 1), 11)
+    gradient_bands(rows, 0, height, 800, 864, "horizontal", (8, 4, 2), (-2, -1, -1), 7)
+    random_walk(rows, 0, height, 864, 960, rng, (400, 600, 800), 6)
+    for y in range(height):
+        for x in range(960, COLS):
+            rows[y][x] = rng.getrandbits(30)
+    return rows
+
+
+def step_probe(height, seed):
+    """Steps of every size from 1 to 15 codes, between plateaus and next to
+    edges, so that each threshold gives a different image."""
+    rng = random.Random(seed)
+    rows = blank(height, grey(500))
+    x = 8
+    level = 480
+    for size in list(range(1, 16)) * 2:
+        width = rng.randint(10, 24)
+        sign = rng.choice((-1, 1))
+        fill(rows, 0, height, x, x + width, rgb(level, level + sign * size, level - size))
+        level += sign * size
+        x += width
+    gradient_bands(rows, 0, height, x, x + 120, "vertical", (20, 1000, 600), (-3, 2, 5), 1)
+    gradient_bands(rows, 0, height, x + 120, x + 200, "diagonal", (2, 1021, 40), (-1, 1, 7), 5)
+    for y in range(height):
+        rows[y][x + 200 + 10 * y % 60] = rgb(1023, 0, 1023)
+    return rows
+
+
+def contour_runs(height, seed):
+    """Band runs that end at an edge, at a contour and at the frame end, both
+    along rows and along columns, including runs longer than the look-ahead."""
+    rng = random.Random(seed)
+    rows = blank(height, grey(600))
+    # a contour into a plateau that ends at an edge
+    fill(rows, 0, height, 100, 110, grey(99))
+    fill(rows, 0, height, 110, 120, grey(100))
+    fill(rows, 0, height, 120, 150, grey(300))
+    # contour at both ends, run shorter and longer than the window
+    fill(rows, 0, height, 150, 170, rgb(300, 302, 304))
+    fill(rows, 0, height, 170, 230, rgb(302, 304, 306))
+    fill(rows, 0, height, 230, 430, rgb(304, 305, 307))
+    fill(rows, 0, height, 430, 490, rgb(306, 306, 309))
+    fill(rows, 0, height, 490, 500, rgb(700, 100, 309))
+    # an edge into a plateau that ends at a contour
+    fill(rows, 0, height, 500, 540, rgb(705, 104, 311))
+    # runs that reach the line end
+    fill(rows, 0, height, 880, COLS, rgb(200, 203, 206))
+    # vertical runs in narrow column groups
+    for y in range(height):
+        fill(rows, y, y + 1, 560, 600, grey(400 + 2 * (y // 5)))
+        fill(rows, y, y + 1, 600, 640, grey(400 + 2 * (y // 7) + (300 if y >= 2 * height // 3 else 0)))
+        fill(rows, y, y + 1, 640, 680, grey(800 - 3 * (y // 3) if y < height - 6 else 100))
+        fill(rows, y, y + 1, 680, 720, rgb(50 + (y // 4), 60 - (y // 4), 70 + 2 * (y // 4)))
+        fill(rows, y, y + 1, 720, 760, grey(1023 - (y // 6)))
+        fill(rows, y, y + 1, 760, 800, grey(0 + (y // 6)))
+    for y in range(height):
+        for x in range(800, 880):
+            if (x + y) % 37 == 0:
+                rows[y][x] = rgb(rng.randint(0, 1023), 0, 0)
+    return rows
+
+
+def staircase(height, seed):
+    """Runs of random length in both directions, with small steps and a few
+    edges, so that every ramp case meets many previous lengths."""
+    rng = random.Random(seed)
+
+    across = steps(rng, COLS, 140, 4, 0.08)
+    down = steps(rng, height, 12, 4, 0.1)
+    return [[rgb(*(a + d - 500 for a, d in zip(across[x], down[y]))) for x in range(COLS)] for y in range(height)]
+
+
+def steps(rng, count, longest, largest, edge_chance):
+    levels = []
+    level = [rng.randint(300, 700) for _ in range(3)]
+    while len(levels) < count:
+        length = rng.randint(1, min(32, longest)) if rng.random() < 0.5 else rng.randint(min(33, longest), longest)
+        levels += [list(level)] * length
+        if rng.random() < edge_chance:
+            level = [v + rng.choice((-1, 1)) * rng.randint(16, 200) for v in level]
+        else:
+            size = rng.randint(1, largest)
+            level = [v + rng.choice((-1, 0, 1)) * rng.randint(0, size) for v in level]
+            level[rng.randint(0, 2)] += rng.choice((-1, 1)) * size
+        level = [min(1000, max(20, v)) for v in level]
+    return levels[:count]
+
+
+def shifted_staircase(height, seed):
+    """One row of runs with steps up to 15 codes, moved by a column or two
+    from row to row, so that run ends come into view at either pixel of a
+    pair while columns stay flat away from the ends."""
+    rng = random.Random(seed)
+    base = steps(rng, COLS + 2 * height, 120, 15, 0.05)
+    rows = []
+    shift = 0
+    for _ in range(height):
+        rows.append([rgb(*level) for level in base[shift:shift + COLS]])
+        shift += rng.randint(1, 2)
+    return rows
+
+
+def threshold_tail(rows):
+    """Bands at the right end of every row with steps of every size from 1
+    to 15, so that the last output pairs of a frame change with any
+    threshold or bypass setting."""
+    for y, row in enumerate(rows):
+        level = 300 + 7 * y
+        for x in range(880, COLS):
+            if x % 6 == 0:
+                level += 1 + (x // 6 + y) % 15
+            row[x] = rgb(level, level + 2, level + 4)
+    return rows
+
+
+def tall(height):
+    """Vertical runs longer than 255 rows in a narrow band of columns."""
+    rows = blank(height, grey(256))
+    for y in range(height):
+        fill(rows, y, y + 1, 400, 432, grey(500 + 3 * (y >= 10) + 3 * (y >= 290)))
+        fill(rows, y, y + 1, 432, 464, grey(500 + 2 * (y >= 4) + (400 if y >= 287 else 0)))
+        fill(rows, y, y + 1, 464, 496, grey(700 - (y // 100)))
+        fill(rows, y, y + 1, 496, 528, rgb(600 + (y >= 20), 600 - 2 * (y >= 20), 600))
+    return rows
+
+
+# Streams
+
+def transfers(rows, lengths=None, sof=True):
+    """Input transfers for rows. lengths maps a row to its number of
+    transfers, for short and long lines."""
+    out = []
+    for y, row in enumerate(rows):
+        count = (lengths or {}).get(y, PAIRS)
+        for p in range(count):
+            q = min(p, PAIRS - 1)
+            data = row[2 * q] | (row[2 * q + 1] << 30)
+            out.append((int(sof and y == 0 and p == 0), int(p == count - 1), data))
+    return out
+
+
+FLAG_BITS = {"SHORT_LINE": SHORT_LINE, "LONG_LINE": LONG_LINE, "EARLY_SOF": EARLY_SOF, "MISSING_SOF": MISSING_SOF}
+
+
+def run_model(stream, settings):
+    """Settings are (threshold, bypass, height) for each frame in turn."""
+    outputs, raised = dbn_model.process_stream(stream, settings)
+    flags = 0
+    for name in raised:
+        flags |= FLAG_BITS[name]
+    return [(int(s), int(e), d) for s, e, d in outputs], flags
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.chunks = []
+
+    def add(self, stream, settings, flags=0, note="", back_to_back=False):
+        """One chunk: input transfers that the testbench sends without
+        blanking, and the settings of the frame that its sof opens. A chunk
+        back to back follows the one before with no gap."""
+        self.chunks.append({"stream": stream, "settings": settings, "flags": flags, "note": note,
+                            "back_to_back": back_to_back})
+
+
+def frame_settings(case):
+    return [c["settings"] for c in case.chunks if c["stream"] and c["stream"][0][0]]
+
+
+def framing_events(case):
+    """Status flags raised by each chunk, from the framing rules alone. The
+    model only says which flags a whole stream raises, so this count is
+    checked against it on every prefix."""
+    settings = frame_settings(case)
+    frames = 0
+    height = None
+    rows = pairs = 0
+    dropping = False
+    result = []
+    for chunk in case.chunks:
+        flags = 0
+        for sof, eol, _ in chunk["stream"]:
+            if sof:
+                if height is not None:
+                    flags |= EARLY_SOF | (SHORT_LINE if pairs else 0)
+                height = settings[min(frames, len(settings) - 1)][2]
+                frames += 1
+                rows = pairs = 0
+                dropping = False
+            elif dropping:
+                dropping = not eol
+                continue
+            elif height is None:
+                flags |= MISSING_SOF
+                continue
+            pairs += 1
+            if pairs < PAIRS and not eol:
+                continue
+            if pairs < PAIRS:
+                flags |= SHORT_LINE
+            elif not eol:
+                flags |= LONG_LINE
+                dropping = True
+            rows += 1
+            pairs = 0
+            if rows == height:
+                height = None
+        result.append(flags)
+    return result
+
+
+def evaluate(case):
+    """Runs the model over the whole stream and sets each chunk's flags."""
+    stream = [t for c in case.chunks for t in c["stream"]]
+    settings = frame_settings(case)
+    outputs, flags = run_model(stream, settings)
+    events = framing_events(case)
+    raised = 0
+    prefix = []
+    for chunk, chunk_flags in zip(case.chunks, events):
+        if chunk_flags != chunk["flags"]:
+            sys.exit(f"{case.name}: chunk '{chunk['note']}' raises {chunk_flags:#x}, meant {chunk['flags']:#x}")
+        prefix += chunk["stream"]
+        raised |= chunk_flags
+        if flags:
+            _, now = run_model(prefix, settings)
+            if now != raised:
+                sys.exit(f"{case.name}: after chunk '{chunk['note']}' the model raises {now:#x}, not {raised:#x}")
+    if flags != raised:
+        sys.exit(f"{case.name}: model raises {flags:#x}, chunks {raised:#x}")
+    return outputs, flags
+
+
+def split_frames(outputs):
+    starts = [i for i, t in enumerate(outputs) if t[0]] + [len(outputs)]
+    return [(starts[i], starts[i + 1] - starts[i]) for i in range(len(starts) - 1)]
+
+
+def write_hex(path, words, digits):
+    with open(path, "w") as f:
+        f.write(HEADER)
+        for w in words:
+            f.write(f"{w:0{digits}x}\n")
+
+
+def frame_record(in_first, in_count, out_first, out_count, flags, settings, back_to_back):
+    """frames.hex, one 124-bit word a chunk: first input transfer [123:100],
+    input transfers [99:76], first output transfer [75:52], output transfers
+    [51:28], status flags raised [27:24], back to back [21], bypass [20],
+    threshold [19:16] and height [11:0] of the frame that the chunk opens."""
+    threshold, bypass, height = settings
+    return ((in_first << 100) | (in_count << 76) | (out_first << 52) | (out_count << 28)
+            | (flags << 24) | (int(back_to_back) << 21) | (bypass << 20) | (threshold << 16) | height)
+
+
+def write_case(out_dir, case, outputs, flags, with_input=True):
+    """input.hex holds {sof, eol, data[59:0]} a transfer, expected.hex
+    {sof, eol, data[71:0]}, and counts.hex the chunks, input transfers,
+    output transfers and flags of the whole case. A chunk whose frame gives
+    no output has an output count of 0."""
+    path = os.path.join(out_dir, case.name)
+    os.makedirs(path, exist_ok=True)
+    stream = [t for c in case.chunks for t in c["stream"]]
+    frames = split_frames(outputs)
+    records = []
+    in_first = 0
+    frame = 0
+    for chunk in case.chunks:
+        count = len(chunk["stream"])
+        gives = chunk.get("gives_output", bool(chunk["stream"]) and chunk["stream"][0][0])
+        if gives:
+            out_first, out_count = frames[frame]
+            frame += 1
+        else:
+            out_first, out_count = (frames[frame][0] if frame < len(frames) else len(outputs)), 0
+        records.append(frame_record(in_first, count, out_first, out_count, chunk["flags"], chunk["settings"],
+                                    chunk["back_to_back"]))
+        in_first += count
+    if frame != len(frames):
+        sys.exit(f"{case.name}: {len(frames)} output frames for {frame} chunks that give output")
+    if with_input:
+        write_hex(os.path.join(path, "input.hex"), [(s << 61) | (e << 60) | d for s, e, d in stream], 16)
+    write_hex(os.path.join(path, "expected.hex"), [(s << 73) | (e << 72) | d for s, e, d in outputs], 19)
+    write_hex(os.path.join(path, "frames.hex"), records, 31)
+    write_hex(os.path.join(path, "counts.hex"), [len(case.chunks), len(stream), len(outputs), flags], 8)
+    print(f"{case.name}: {len(case.chunks)} chunks, {len(stream)} transfers in, {len(outputs)} out, flags {flags:#x}")
+
+
+def build(out_dir, case, with_input=True):
+    outputs, flags = evaluate(case)
+    write_case(out_dir, case, outputs, flags, with_input)
+
+
+# Cases
+
+def case_workload():
+    case = Case("workload")
+    case.add(transfers(composite(32, 1)), (4, 0, 32), note="frame")
+    return case
+
+
+def case_stalls():
+    case = Case("stalls")
+    case.add(transfers(composite(12, 2)), (6, 0, 12), note="composite")
+    rows = blank(10)
+    gradient_bands(rows, 0, 10, 0, COLS, "diagonal", (100, 300, 900), (1, 2, -1), 6)
+    case.add(transfers(rows), (3, 0, 10), note="diagonal bands")
+    rows = blank(9)
+    random_walk(rows, 0, 9, 0, COLS, random.Random(3), (500, 500, 500), 15)
+    case.add(transfers(rows), (15, 0, 9), note="random walk")
+    case.add(transfers(random_image(8, random.Random(4))), (9, 0, 8), note="random")
+    case.add(transfers(staircase(12, 5)), (4, 0, 12), note="staircase")
+    return case
+
+
+SETTINGS_FRAMES = [(4, 0, 8), (4, 1, 8), (9, 0, 10), (0, 0, 8), (15, 0, 12), (15, 1, 9), (1, 0, 8), (7, 0, 11)]
+
+
+BOUND_FRAMES = 6
+
+
+def case_settings():
+    """The last frames are short, with bypass toggling, for commits made at
+    the handover bound."""
+    case = Case("settings")
+    for i, settings in enumerate(SETTINGS_FRAMES):
+        rows = step_probe(settings[2], 10 + i) if i % 2 == 0 else composite(settings[2], 10 + i)
+        case.add(transfers(threshold_tail(rows)), settings, note=f"frame {i}")
+    for i in range(BOUND_FRAMES):
+        case.add(transfers(threshold_tail(composite(4, 20 + i))), (6, (i + 1) % 2, 4), note=f"bound {i}")
+    return case
+
+
+def case_framing():
+    case = Case("framing")
+    rows = composite(8, 20)
+    case.add(transfers(rows, {1: 300, 3: 1, 4: 520, 6: 511}), (5, 0, 8),
+             SHORT_LINE | LONG_LINE, "short and long lines")
+    garbage = transfers(random_image(1, random.Random(21)), sof=False)[:40]
+    case.add(garbage, (5, 0, 8), MISSING_SOF, "no sof after a frame")
+    rows = step_probe(10, 22)
+    case.add(transfers(rows[:7]) + transfers(rows[7:8], sof=False)[:100], (5, 0, 10),
+             note="frame cut inside a line")
+    rows = composite(10, 23)
+    lengths = {1: 2, 2: 3, 3: 4, 4: 6, 5: 9, 6: 13, 7: 20, 8: 31}
+    case.add(transfers(rows, lengths), (5, 0, 10), EARLY_SOF | SHORT_LINE, "early sof, short lines")
+    rows = contour_runs(8, 24)
+    case.add(transfers(rows[:6]), (12, 0, 8), note="frame cut at a line end")
+    rows = composite(8, 25)
+    case.add(transfers(rows, {7: 200}), (5, 0, 8), EARLY_SOF | SHORT_LINE, "early sof, last line short")
+    rows = step_probe(8, 26)
+    case.add(transfers(rows, {0: 1, 2: 700}), (8, 0, 8), SHORT_LINE | LONG_LINE, "sof with eol, long line")
+    rows = staircase(8, 27)
+    case.add(transfers(rows[:5], {4: 510}), (6, 0, 8), SHORT_LINE, "frame cut after a short line")
+    rows = composite(8, 28)
+    case.add(transfers(rows), (5, 0, 8), EARLY_SOF, "early sof right behind", back_to_back=True)
+    return case
+
+
+def case_contours():
+    case = Case("contours")
+    case.add(transfers(contour_runs(24, 30)), (4, 0, 24), note="threshold 4")
+    case.add(transfers(contour_runs(20, 31)), (15, 0, 20), note="threshold 15")
+    case.add(transfers(staircase(16, 32)), (4, 0, 16), note="staircase, threshold 4")
+    case.add(transfers(staircase(12, 33)), (9, 0, 12), note="staircase, threshold 9")
+    case.add(transfers(shifted_staircase(24, 35)), (15, 0, 24), note="shifted staircase, threshold 15")
+    case.add(transfers(tall(300)), (4, 0, 300), note="tall")
+    case.add(transfers(composite(6, 34)), (4, 0, 6), note="long line period")
+    return case
+
+
+RESET_SETTINGS = {"s1": (6, 0, 6), "s2": (6, 1, 6), "s3": (11, 0, 6), "s4": (2, 0, 5)}
+RESET_FRAMES = 8
+
+
+def reset_frames():
+    frames = []
+    for i in range(RESET_FRAMES):
+        rows = composite(6, 40 + i) if i % 2 == 0 else step_probe(6, 40 + i)
+        frames.append(transfers(rows))
+    return frames
+
+
+def reset_cases(out_dir):
+    """The same frames under each setting that the reset run can leave in the
+    core. Only the first case carries input.hex. In `resets_defaults` each
+    frame runs at the reset values and is cut by the next frame's sof."""
+    frames = reset_frames()
+    for name, settings in RESET_SETTINGS.items():
+        case = Case("resets" if name == "s1" else f"resets_{name}")
+        for i, stream in enumerate(frames):
+            flags = MISSING_SOF if settings[2] < 6 else 0
+            case.add(stream, settings, flags, f"frame {i}")
+        outputs = []
+        flags = 0
+        for chunk in case.chunks:
+            out, raised = run_model(chunk["stream"], [settings])
+            if raised != chunk["flags"]:
+                sys.exit(f"{case.name}: frame raises {raised:#x}")
+            outputs += out
+            flags |= raised
+        write_case(out_dir, case, outputs, flags, with_input=name == "s1")
+    case = Case("resets_defaults")
+    outputs = []
+    for i, stream in enumerate(frames):
+        case.add(stream, DEFAULTS, EARLY_SOF, f"frame {i}")
+        out, raised = run_model(stream + frames[0][:1], [DEFAULTS, RESET_SETTINGS["s1"]])
+        if raised != EARLY_SOF or len(out) != 2 * OUT_PAIRS:
+            sys.exit(f"resets_defaults: frame {i} gives {len(out)} transfers, flags {raised:#x}")
+        outputs += out
+    write_case(out_dir, case, outputs, EARLY_SOF, with_input=False)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("cases", nargs="*", help="case names, all when none are given")
+    args = parser.parse_args()
+    builders = {"workload": case_workload, "stalls": case_stalls, "settings": case_settings,
+                "framing": case_framing, "contours": case_contours}
+    for name, builder in builders.items():
+        if not args.cases or name in args.cases:
+            build(args.out, builder())
+    if not args.cases or "resets" in args.cases:
+        reset_cases(args.out)
+
+
+if __name__ == "__main__":
+    main()
