@@ -1,0 +1,183 @@
+# Clock insertion delay and skew per corner, and each SRAM against its capture flops
+# ODB=DB [SPEF=DIR/CORNER.spef] [SDC=FILE] [OUT=FILE] openroad -exit -no_init scripts/clock_report.tcl
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set corners {slow fast}
+set clocks {clk apb_clk}
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Whole report
+# Each corner is read in an openroad session of its own, because a latency
+# computed with several corners loaded can mix them.
+if {![info exists ::env(CORNER)]} {
+  foreach name {ODB} {
+    if {![info exists ::env($name)]} {
+      puts "CLOCK REPORT FAIL: $name is not set"
+      exit 1
+    }
+  }
+  set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$root/build/checks/clock_report.txt"}]
+  set clock_rows {}
+  set sram_rows {}
+  foreach corner $corners {
+    set ::env(CORNER) $corner
+    set start [clock seconds]
+    if {[catch {exec openroad -exit -no_init -no_splash [info script] 2>@1} output]} {
+      puts $output
+      puts "CLOCK REPORT FAIL: the $corner session failed"
+      exit 1
+    }
+    foreach line [split $output "\n"] {
+      switch -- [lindex $line 0] {
+        CLOCK {lappend clock_rows [lrange $line 1 end]}
+        SRAM {lappend sram_rows [lrange $line 1 end]}
+        SOURCE {set source [lrange $line 1 end]}
+      }
+    }
+    puts "$corner corner: [expr {[clock seconds] - $start}] s"
+  }
+  if {[llength $clock_rows] != [llength $corners] * [llength $clocks] || [llength $sram_rows] == 0
+      || ![info exists source]} {
+    puts "CLOCK REPORT FAIL: incomplete results"
+    exit 1
+  }
+
+  set fp [open $out w]
+  puts $fp "Clock arrival at register clock pins (ns), rising edge, no derating"
+  puts $fp "Database $::env(ODB), parasitics [join $source]"
+  puts $fp ""
+  puts $fp [format "%-6s %-8s %9s %7s %7s %7s %7s" corner clock registers min mean max skew]
+  foreach row $clock_rows {
+    puts $fp [format "%-6s %-8s %9d %7.3f %7.3f %7.3f %7.3f" {*}$row]
+  }
+  puts $fp ""
+  puts $fp "SRAM clock pins against the flops that capture B_DOUT (ns), skew = flop - SRAM"
+  puts $fp ""
+  puts $fp [format "%-6s %-36s %6s %5s %7s %7s %7s %7s %7s" corner sram sram flops "flop min" mean max "skew min" max]
+  foreach row $sram_rows {
+    puts $fp [format "%-6s %-36s %6.3f %5d %7.3f %7.3f %7.3f %7.3f %7.3f" {*}$row]
+  }
+  close $fp
+  puts [exec cat $out]
+  exit 0
+}
+
+# One corner
+set corner $::env(CORNER)
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+# The kit's fast SRAM view is characterised at -55 C.
+set libraries [dict create \
+  slow [list $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib/${sram_master}_slow_1p08V_125C.lib] \
+  fast [list $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_lib/${sram_master}_fast_1p32V_m55C.lib]]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/diver_dbn_func.sdc"}]
+
+set_thread_count 4
+read_db $::env(ODB)
+foreach library [dict get $libraries $corner] {
+  read_liberty $library
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+unset_timing_derate
+
+# CORNER in the SPEF path stands for the corner's name.
+if {[info exists ::env(SPEF)]} {
+  set spef [string map [list CORNER $corner] $::env(SPEF)]
+  read_spef $spef
+  puts "SOURCE $spef"
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  puts "SOURCE estimated from placement"
+}
+
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc spread {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [list $low [expr {$total / [llength $values]}] $high]
+}
+
+# Registers of each clock
+foreach clock $clocks {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $sram_master} {
+      lappend arrivals [arrival $pin]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    puts "ERROR no registers on $clock"
+    exit 1
+  }
+  lassign [spread $arrivals] low mean high
+  puts "CLOCK $corner $clock [llength $arrivals] $low $mean $high [expr {$high - $low}]"
+}
+
+# Buffers and hold delay cells between a macro output and its capture flop
+# are taken as wire.
+proc capture_flops {net} {
+  set flops {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+        lappend flops $inst
+      } elseif {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]} {
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# Each SRAM against its capture flops
+set srams 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  incr srams
+  set name [$inst getName]
+  set macro_arrivals {}
+  foreach pin {A_CLK B_CLK} {
+    lappend macro_arrivals [arrival [get_pins $name/$pin]]
+  }
+  set macro [tcl::mathfunc::max {*}$macro_arrivals]
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    if {[string match {B_DOUT*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend flops {*}[capture_flops [$iterm getNet]]
+    }
+  }
+  set flops [lsort -unique $flops]
+  if {[llength $flops] == 0} {
+    puts "ERROR no capture flops for $name"
+    exit 1
+  }
+  set arrivals [lmap flop $flops {arrival [get_pins [$flop getName]/CLK]}]
+  lassign [spread $arrivals] low mean high
+  puts "SRAM $corner $name $macro [llength $flops] $low $mean $high [expr {$low - $macro}] [expr {$high - $macro}]"
+}
+if {$srams == 0} {
+  puts "ERROR no $sram_master in the database"
+  exit 1
+}

@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+# Bad inputs that the scan, reset and TopMetal2 checks must reject
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+WORK = ROOT / "build/checks/bad"
+KLAYOUT_PYTHON = os.environ.get("PYTHON_EXE", "python3")
+
+BROKEN_CHAIN = 3
+CUT_RESET_FLOP = "u_out_port.out_valid$"
+
+
+def default_stage():
+    final = ROOT / "build/diver_dbn/7_finish"
+    return final if final.with_suffix(".odb").is_file() else ROOT / "build/diver_dbn/ci/5_cts"
+
+
+def run(command, log):
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    Path(log).write_text(result.stdout)
+    return result.returncode, result.stdout
+
+
+def instance(text, name):
+    """Span of one instance's connection list in a netlist."""
+    found = re.search(r"(?:^|\s)\\?" + re.escape(name) + r"\S*\s+\((.*?)\);", text, re.S)
+    if not found:
+        raise SystemExit(f"no instance {name} in the netlist")
+    return found.span(1)
+
+
+def reconnect(text, name, pin, net):
+    start, end = instance(text, name)
+    body, count = re.subn(r"\." + pin + r"\([^)]*\)", f".{pin}({net})", text[start:end])
+    if count != 1:
+        raise SystemExit(f"{name} has {count} {pin} pins")
+    return text[:start] + body + text[end:]
+
+
+def scan_case(stage):
+    # One chain cut in the middle: its scan input is tied low.
+    chains = WORK / "chains.txt"
+    environment = dict(os.environ, ODB=str(stage.with_suffix(".odb")), CHAINS=str(chains))
+    subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", str(ROOT / "scripts/scan_chains.tcl")],
+                   env=environment, stdout=subprocess.DEVNULL, check=True)
+    order, current = [], None
+    for line in chains.read_text().splitlines():
+        if line.startswith("chain "):
+            current = int(line.split()[1])
+        elif current == BROKEN_CHAIN:
+            order.append(line.strip().replace("\\", ""))
+    victim = order[len(order) // 2]
+    netlist = WORK / "scan_broken.v"
+    netlist.write_text(reconnect(stage.with_suffix(".v").read_text(), victim, "SCD", "1'b0"))
+
+    code, output = run([sys.executable, str(ROOT / "scripts/scan_shift_sim.py"), str(netlist),
+                        "--odb", str(stage.with_suffix(".odb")), "--work", str(WORK / "scan")], WORK / "scan.log")
+    failed = [line.split()[1] for line in output.splitlines() if line.startswith("chain ") and "FAIL" in line]
+    return code != 0 and failed == [str(BROKEN_CHAIN)], f"SCD of {victim} tied low, chains failing: {failed}"
+
+
+def reset_case(stage):
+    # The out_valid register no longer sees the core reset.
+    netlist = WORK / "reset_cut.v"
+    netlist.write_text(reconnect(stage.with_suffix(".v").read_text(), CUT_RESET_FLOP, "RESET_B", "1'b1"))
+    code, output = run([sys.executable, str(ROOT / "scripts/reset_x_sim.py"), str(netlist),
+                        "--work", str(WORK / "reset")], WORK / "reset.log")
+    flagged = [line.split()[0] for line in output.splitlines() if "unknown after reset" in line]
+    return code != 0 and "out_valid" in flagged, f"RESET_B of {CUT_RESET_FLOP}* tied high, unknown: {flagged}"
+
+
+def topmetal2_case(stage):
+    layouts = WORK / "topmetal2"
+    drawn = subprocess.run([KLAYOUT_PYTHON, str(Path(__file__).parent / "topmetal2_layout.py"), str(layouts)],
+                           stdout=subprocess.PIPE, text=True, check=True)
+    wanted = dict(line.split() for line in drawn.stdout.splitlines())
+
+    check = str(ROOT / "scripts/check_topmetal2.py")
+    clean_code, _ = run([KLAYOUT_PYTHON, check, str(layouts / "clean.gds")], WORK / "topmetal2_clean.log")
+    code, output = run([KLAYOUT_PYTHON, check, str(layouts / "bad.gds")], WORK / "topmetal2_bad.log")
+    counts = dict(re.findall(r"^(TopMetal2|TopVia2|TM2\.bR) .*: (\d+) ", output, re.M))
+    return clean_code == 0 and code != 0 and counts == wanted, f"clean layout exit {clean_code}, bad layout {counts}"
+
+
+CASES = {"scan": scan_case, "reset": reset_case, "topmetal2": topmetal2_case}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run each check on an input that it must reject.")
+    parser.add_argument("cases", nargs="*", help=", ".join(CASES))
+    parser.add_argument("--stage", type=Path, help="netlist and database without suffix")
+    args = parser.parse_args()
+    unknown = set(args.cases) - set(CASES)
+    if unknown:
+        parser.error(f"no case {', '.join(sorted(unknown))}")
+    stage = (args.stage or default_stage()).resolve()
+    WORK.mkdir(parents=True, exist_ok=True)
+
+    missed = 0
+    for name in args.cases or CASES:
+        rejected, detail = CASES[name](stage)
+        print(f"{name:<10} {'rejected' if rejected else 'NOT REJECTED'}: {detail}")
+        missed += not rejected
+    if missed:
+        print(f"BAD INPUTS FAIL: {missed} checks accepted a bad input")
+        sys.exit(1)
+    print("BAD INPUTS PASS")
+
+
+if __name__ == "__main__":
+    main()
