@@ -370,6 +370,8 @@ module diver_dbn_tb;
           error("in_ready is high while the core is in reset");
         if (out_valid)
           error("out_valid is high while the core is in reset");
+        if (out_sof || out_eol)
+          error("out_sof or out_eol is high while the core is in reset");
       end else if (core_edges == 3 && ready_history && !in_ready) begin
         error("in_ready is not high from the third rising edge of clk after rst_n rises");
       end else if (refused[1] && in_ready) begin
@@ -469,6 +471,8 @@ module diver_dbn_tb;
   int  last_accept = 0;
   int  sent_in_frame = 0;
   int  first_wait = 0;
+  int  pause_at = -1;
+  int  pause_clocks = 0;
 
   task automatic drive_idle();
     in_valid = 1'b0;
@@ -529,6 +533,8 @@ module diver_dbn_tb;
       word = in_mem[first + i];
       if (i > 0 && !in_mem[first + i - 1][60] && gap_percent > 0 && rand_range(1, 100) <= gap_percent)
         idle_clocks(rand_range(1, gap_max));
+      if (i == pause_at)
+        idle_clocks(pause_clocks);
       send_word(word, resets, accepted, waits);
       if (!accepted)
         return;
@@ -976,10 +982,27 @@ module diver_dbn_tb;
   bit  apb_aborted = 1'b0;
   real apb_done_time = 0.0;
 
+  // Between accesses the other bus signals carry noise, which no register
+  // may take as a write. It has its own generator so that the random choices
+  // of the tests stay as they were.
+  longint unsigned bus_noise = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic logic [63:0] next_bus_noise();
+    bus_noise ^= bus_noise << 13;
+    bus_noise ^= bus_noise >> 7;
+    bus_noise ^= bus_noise << 17;
+    return bus_noise;
+  endfunction
+
   always @(negedge apb_clk) begin
+    logic [63:0] noise;
     if (!apb_claimed) begin
+      noise = next_bus_noise();
       apb_psel = 1'b0;
       apb_penable = 1'b0;
+      apb_pwrite = noise[63] || noise[62];
+      apb_paddr = noise[61] ? 12'(noise[59:48]) : {7'd0, noise[58:56], 2'b00};
+      apb_pwdata = noise[31:0];
     end
   end
 
@@ -1487,6 +1510,24 @@ module diver_dbn_tb;
     if (latency_max - 4 * line_period != LATENCY_CLOCKS || latency_max != latency_min)
       error($sformatf("with a line period of %0d clocks the latency runs from %0d to %0d clocks beyond four periods",
                       line_period, latency_min - 4 * line_period, latency_max - 4 * line_period));
+
+    // Last row stretched by a pause to just over 65536 clocks. The flush can
+    // start as soon as the row ends, so the usual blanking after its last
+    // transfer is still enough for the next frame.
+    line_blank = 100;
+    line_period = PAIRS + line_blank;
+    void'(expect_frame(c, last));
+    pause_at = (record_height(c, last) - 1) * PAIRS + PAIRS / 2;
+    pause_clocks = 65536 + line_period / 2 - PAIRS;
+    play_frame(c, last);
+    pause_at = -1;
+    wait_for_stamp(last_accept + minimum_blanking(line_period) + 1);
+    void'(expect_frame(c, last));
+    play_frame(c, last);
+    if (first_wait != 0)
+      error($sformatf("frame after a last row of %0d clocks waited %0d clocks for in_ready after the minimum blanking",
+                      PAIRS + pause_clocks, first_wait));
+    wait_drained(20 * line_period);
     check_status(0, "STATUS after the contour frames");
   endtask
 
@@ -1632,8 +1673,44 @@ module diver_dbn_tb;
     play_frame(resets_s2, f);
     wait_drained(20000);
 
-    // Core reset alone after bypass was set
-    frame_with_core_reset(resets_s2, next_reset_frame(), MIN_RESET_CYCLES, 1'b0);
+    // Core reset alone after bypass was set. Writes behind the commit stay
+    // uncommitted, so the set sent again after the reset is still the old one,
+    // and the frame offered in the first cycle runs at the reset values.
+    write_settings(11, 0, 5);
+    frame_with_core_reset(resets_s2, next_reset_frame(), MIN_RESET_CYCLES, 1'b1);
+    g = next_reset_frame();
+    void'(expect_frame(resets_defaults, g));
+    fork
+      core_reset_release(MIN_RESET_CYCLES);
+      play_frame(resets_s1, g);
+    join
+    check_first_sof("core reset after bypass was set");
+    idle_clocks(minimum_blanking(PAIRS));
+    f = next_reset_frame();
+    void'(expect_frame(resets_s2, f));
+    play_frame(resets_s2, f);
+    wait_drained(20000);
+    check_status(EARLY_SOF, "STATUS after a frame at the reset values with bypass committed");
+    clear_status();
+
+    // Core reset while the first output of a frame waits for out_ready
+    f = next_reset_frame();
+    void'(expect_frame(resets_s2, f));
+    sent_in_frame = 0;
+    fork
+      play_frame(resets_s2, f);
+      begin
+        do begin
+          @(posedge clk);
+          #(RESET_SKEW_NS);
+        end while (!(out_valid && out_sof));
+        force_stall = 1'b1;
+        repeat (rand_range(2, 20)) @(posedge clk);
+        core_reset_assert();
+        force_stall = 1'b0;
+        core_reset_release(MIN_RESET_CYCLES);
+      end
+    join
     idle_clocks(400);
     f = next_reset_frame();
     void'(expect_frame(resets_s2, f));
@@ -1757,7 +1834,9 @@ module diver_dbn_tb;
     check_status(EARLY_SOF, "STATUS after both resets");
     clear_status();
 
-    // APB reset swept across a settings handover
+    // APB reset swept across a settings handover. The old set has bypass on
+    // and the new one off, so a set taken in part shows.
+    program_settings(6, 1, 6);
     for (int k = 0; k < 36; k++) begin
       offset = -8.0 + 4.3 * real'(k) + jitter;
       write_settings(2, 0, 5);
@@ -1772,7 +1851,7 @@ module diver_dbn_tb;
       // Before the commit completes it is lost. After the handover bound the
       // core already holds the new set.
       f = next_reset_frame();
-      old_set = candidate(resets_s1, f, 0);
+      old_set = candidate(resets_s2, f, 0);
       new_set = candidate(resets_s4, f, 1);
       if (offset < 0.0)
         ticket = expect_candidates(old_set, old_set, old_set, 1);
@@ -1785,7 +1864,7 @@ module diver_dbn_tb;
       sweep_tickets[k] = ticket;
       apb_reset_release(1);
       repeat (2) @(posedge apb_clk);
-      program_settings(6, 0, 6);
+      program_settings(6, 1, 6);
       clear_status();
     end
 

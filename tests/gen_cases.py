@@ -200,6 +200,22 @@ def threshold_tail(rows):
     return rows
 
 
+def long_runs(height):
+    """Horizontal runs of 256 to 600 columns between contour steps, each
+    followed by a predicted run, with the run ends moving between even and
+    odd columns from row to row."""
+    rows = []
+    for y in range(height):
+        first = 540 + 3 * y
+        second = first + 290 + y % 2
+        level = 400 + y // 3
+        row = [rgb(level, level + 1, level + 2)] * first
+        row += [rgb(level + 3, level + 3, level + 1)] * (second - first)
+        row += [rgb(level + 5, level + 6, level + 4)] * (COLS - second)
+        rows.append(row)
+    return rows
+
+
 def tall(height):
     """Vertical runs longer than 255 rows in a narrow band of columns."""
     rows = blank(height, grey(256))
@@ -453,6 +469,7 @@ def case_contours():
     case.add(transfers(staircase(12, 33)), (9, 0, 12), note="staircase, threshold 9")
     case.add(transfers(shifted_staircase(24, 35)), (15, 0, 24), note="shifted staircase, threshold 15")
     case.add(transfers(tall(300)), (4, 0, 300), note="tall")
+    case.add(transfers(long_runs(8)), (4, 0, 8), note="long runs")
     case.add(transfers(composite(6, 34)), (4, 0, 6), note="long line period")
     return case
 
