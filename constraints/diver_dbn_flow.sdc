@@ -20,11 +20,12 @@ set_output_delay {*}$apb_outside -max $apb_scan_budget $apb_scan_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_scan_outputs
 
 # scan_en is timed on clk alone. Its branch into the apb_clk flops then falls
-# under the clk to apb_clk bound below the crossings, which leaves its tree
-# about 5 ns. Launching it from apb_clk as well put the 8 ns APB budget inside
-# the 8.47 ns crossing bound and left the tree no time at all.
+# under the clk to apb_clk bound below the crossings. Launching it from
+# apb_clk as well put the 8 ns APB budget inside the 8.47 ns crossing bound.
+# It changes only between shift and capture, with idle tester cycles around
+# each change, so its tree of some 7,000 pins gets the whole cycle.
 set scan_enable [get_ports scan_en]
-set_input_delay {*}$core_outside -max $core_scan_budget $scan_enable
+set_input_delay {*}$core_outside -max 0.0 $scan_enable
 set_input_delay {*}$core_outside -min 0.0 $scan_enable
 
 # test_mode

@@ -1,0 +1,84 @@
+# Libraries, corners and stage I/O shared by the OpenROAD stages
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/$::env(DESIGN)/setup.tcl
+
+set build $::env(BUILD)
+set reports $build/reports
+set sdc_file $::env(SDC)
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+# Both corners are loaded in every session, so that repair sees setup at
+# the slow corner and hold at the fast one together.
+define_corners {*}[dict keys $corner_libs]
+dict for {corner libs} $corner_libs {
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
+
+proc read_stage {name} {
+  read_db $::build/$name.odb
+  read_constraints
+}
+
+# The SDC counts port budgets from the mean clock arrival, so it is read
+# again whenever the clock network changes.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::sdc_file
+  set ::sdc_messages [utl::teeStringEnd]
+
+  # The kit allows 2.5 ns of slew, at which repair_design leaves high-fanout
+  # nets such as scan_en on long chains of its smallest buffer. A tighter
+  # limit in the flow alone makes it build proper trees.
+  set_max_transition $::max_slew [current_design]
+  set_timing_derate -early [expr {1.0 - $::derate}] -cell_delay
+  set_timing_derate -late [expr {1.0 + $::derate}] -cell_delay
+  set_timing_derate -early [expr {1.0 - $::derate}] -net_delay
+  set_timing_derate -late [expr {1.0 + $::derate}] -net_delay
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal $::min_route_layer-$::max_route_layer \
+    -clock $::min_route_layer-$::max_route_layer
+  set_dont_use $::dont_use_cells
+}
+
+proc write_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+  write_verilog $::build/$name.v
+  file copy -force $::sdc_file $::build/$name.sdc
+}
+
+# The output pin that drives a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Rounding onto a grid of pitch from origin
+proc snap {value origin pitch {direction floor}} {
+  set steps [expr {($value - $origin) / $pitch}]
+  set steps [expr {$direction eq "floor" ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
+  return [expr {$origin + $pitch * $steps}]
+}
+
+# A step of the run record, with its time since the stage began
+set stage_start [clock seconds]
+proc step {text} {
+  puts [format "\n== %s (%d s)" $text [expr {[clock seconds] - $::stage_start}]]
+}

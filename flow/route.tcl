@@ -1,0 +1,41 @@
+# Global and detailed routing on Metal2 to Metal5
+
+source [file dirname [file normalize [info script]]]/common.tcl
+
+set ::clock_tree_built 1
+read_stage 5_cts
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Metal2 carries the cells' pins and most short hops, so it is derated most.
+step "global route"
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+step "timing repair"
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+step "antennas"
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+step "detailed route"
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
+
+step "timing"
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/route_timing.txt
+report_tns -max -digits 3 >> $reports/route_timing.txt
+report_worst_slack -min -digits 3 >> $reports/route_timing.txt
+puts [exec cat $reports/route_timing.txt]
+
+write_stage 6_route
