@@ -1,0 +1,69 @@
+Runs
+====
+
+One row for each run of the flow that decided something. WNS and TNS are
+setup at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns
+uncertainty, hold is at the fast corner. Placement figures use ideal clocks
+and placement parasitics, so hold there is before repair. Area is the placed
+standard-cell area without fill. Records are named after their date and
+purpose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - instances
+   * - trial-place-a (scan_en launched from apb_clk)
+     - RTL 27ff981, flow before 922f91f
+     - placement
+     - -4.91
+     - -22,199
+     - -0.66
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - trial-place-b (scan_en on clk, 40% budget)
+     - RTL 2e97369, flow before 922f91f
+     - placement
+     - -0.45
+     - -28.3
+     - -0.65
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - trial-place-c (scan_en given the cycle)
+     - 922f91f
+     - placement
+     - +0.59
+     - 0
+     - -0.65
+     - not run
+     - not run
+     - 806,864
+     - 44,747
+   * - trial-place-w24 (LOOKAHEAD 24)
+     - 922f91f
+     - placement
+     - +0.29
+     - 0
+     - -0.65
+     - not run
+     - not run
+     - 803,577
+     - 45,417
+
+Records
+-------
+
+* `2026-12-25-trial.rst <2026-12-25-trial.rst>`_: first synthesis and
+  placement at full size, the LOOKAHEAD setting, and the scan enable budget.
