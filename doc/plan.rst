@@ -356,3 +356,125 @@ vertical blanking: at the usual 2,250 total lines a line lasts 7.4 us, and its
 1,024 pixels need 138 Mpixel/s, still well below what the block takes.
 The workload's throughput figure divides by the clocks in which
 ``in_valid`` was high, so line blanking does not count against it.
+
+Memories
+--------
+
+All ten memories are ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.5 by 219.8 um),
+with port A writing and port B reading, the BIST pins tied inactive, the bit
+mask tied high and ``A_DLY``, ``B_DLY`` tied to 1. Even columns go to the
+``_even`` macro of a pair and odd columns to the ``_odd`` one, so the address is
+the column pair.
+
+==============================  ==================================================
+instances                       content
+==============================  ==================================================
+``u_lb0_even`` ... ``u_lb3_odd``  line buffer ``k`` holds every row ``y`` with
+                                ``y mod 4 = k``, one 30-bit pixel a word
+``u_vs_even``, ``u_vs_odd``     vertical state, one word a column (see Vertical
+                                tracking)
+==============================  ==================================================
+
+Read data leaves a macro about 6.6 ns after the clock at the slow corner
+(6.9 ns with derate), which leaves about 1 ns of the cycle. Every ``B_DOUT``
+bit therefore goes straight into a capture flop placed at its pin, and the next
+stage carries the data east. Macro inputs need up to 1.4 ns of hold at the
+slow corner, which the flow meets with delay cells near the pins.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` and ``apb_clk`` are asynchronous. The register file lives in the APB
+domain and is the only copy that software reads. Settings reach the core
+through a transfer register and a four-phase handshake, and status comes back
+the same way (*Diver-DBN interface*, Settings handover). Every path between
+the clocks ends in a two-flop synchroniser or on a register that is held while
+its request is up, so each such path has a ``set_max_delay`` of one core period
+without clock latency and no hold check, and no other exception crosses the
+clocks.
+
+Each domain has its own reset synchroniser, and a reset of one domain alone
+is specified in the interface notes with the minimum lengths (4 cycles of the
+domain's own clock). Those lengths cover the two synchroniser flops and the
+handshakes, because the core's out-of-reset indication is stretched to 16
+clocks so that the APB side always sees it.
+
+=========  =================================  ===========================
+mode       case analysis                      clocks
+=========  =================================  ===========================
+``func``   ``scan_en = 0``, ``test_mode = 0``  118 MHz and 50 MHz
+``shift``  ``scan_en = 1``, ``test_mode = 1``  both 25 MHz
+=========  =================================  ===========================
+
+Every flop is a ``sg13g2_sdfrbpq_1`` scan flop. The eight chains are stitched
+by location after global placement. Chains 0 to 6 hold the ``clk`` flops and
+chain 7 the ``apb_clk`` flops, no chain mixes clocks, and no chain ends on a
+synchroniser's first stage. The pipeline's clock gates are ``sg13g2_slgcp_1``
+behind ``dbn_clock_gate``, with the test enable on ``scan_en``: one each for
+the input port, the line buffers, the filter pipeline and the horizontal
+window.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Read data leaves every macro along one
+long edge, so the macros stand in five rows of two at the west side of the die
+and face each other across three channels, and the logic fills the east side
+at full height.
+
+=====================  ================  =====================
+row, north to south    macros            pins face
+=====================  ================  =====================
+1, on the north edge   line buffer 0     south, into channel A
+2                      line buffer 1     north, into channel A
+3, back to back with 2 line buffer 2     south, into channel B
+4                      line buffer 3     north, into channel B
+5, on the south edge   vertical state    north, into channel C
+=====================  ================  =====================
+
+Across a row we place an 80 um strip at the west edge, the even macro, a 40 um
+gap, the odd macro and a 40 um keep-out, which gives 1,531 um. The input
+registers sit next to the ``in_*`` pins, at the height of channel B, and the
+read data goes east along the channels to the window at the west side of the
+logic region. The output registers are toward the east edge and the APB block
+in the north-east corner under its pins.
+
+The die comes from the first synthesis (trial run, LOOKAHEAD 32):
+
+============================================  ============
+item                                          um2
+============================================  ============
+synthesized cells                             573,421
+growth by scan flops                          98,878
+tie cells (one a tied pin at that run)        66,741
+ten macros                                    1,506,501
+core at 53% utilization                       4,236,870
+============================================  ============
+
+A 3:2 die with an 11.3 um margin around the core then measures 2,546 by
+1,697 um, and the three channels between the macro rows are 199, 188 and
+188 um high.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows and TopMetal1 straps (3.2 um wide,
+75.6 um pitch) that reach the die edge and are the block's supply pins. The
+SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4,
+so Metal5 straps (2.2 um at 12.6 um pitch) cross them over each macro and join
+the TopMetal1 straps above. In the logic region the TopMetal1 straps reach the
+rails through stacked vias. Metal5 straps there would need the rails under
+them tied up along their whole length, which walls off Metal2 to Metal4, so
+Metal5 is left to signals. TopMetal2 stays empty for the chip.
+
+Clock structure
+---------------
+
+``clk`` enters at the south edge where the macros meet the logic. The tree is
+built with at most 8 loads a buffer, the kit's fanout limit. The tree builder
+would put the SRAMs on a macro tree of their own that arrives well before the
+flops that capture their read data, so their clock pins are taken off the net
+while the tree is built. Each SRAM then gets a buffer of its own beside the
+leaf buffer of its capture flops, so that it sits at their level of the tree.
+``scripts/clock_report.tcl`` reports the insertion delay and skew of each
+clock at each corner, and the skew between each SRAM and its capture flops.
