@@ -175,6 +175,9 @@ commit while ``rst_n`` is low              completes on APB in two cycles; the s
 status event and ``STATUS`` write of 1     the flag is set: the event wins
 in the same cycle
 two status events of one kind              one flag; flags are sticky until written 1
+read and write of one SRAM address in one  cannot happen, because every line is 512
+cycle                                      transfers and a pair is read again only a line
+                                           later; the SRAM wrapper asserts it in simulation
 =========================================  ================================================
 
 Status

@@ -366,14 +366,14 @@ mask tied high and ``A_DLY``, ``B_DLY`` tied to 1. Even columns go to the
 ``_even`` macro of a pair and odd columns to the ``_odd`` one, so the address is
 the column pair.
 
-==============================  ==================================================
-instances                       content
-==============================  ==================================================
-``u_lb0_even`` ... ``u_lb3_odd``  line buffer ``k`` holds every row ``y`` with
-                                ``y mod 4 = k``, one 30-bit pixel a word
-``u_vs_even``, ``u_vs_odd``     vertical state, one word a column (see Vertical
-                                tracking)
-==============================  ==================================================
+==================================  ==============================================
+instances                           content
+==================================  ==============================================
+``u_lb0_even`` ... ``u_lb3_odd``    line buffer ``k`` holds every row ``y`` with
+                                    ``y mod 4 = k``, one 30-bit pixel a word
+``u_vs_even``, ``u_vs_odd``         vertical state, one word a column (see
+                                    Vertical tracking)
+==================================  ==============================================
 
 Read data leaves a macro about 6.6 ns after the clock at the slow corner
 (6.9 ns with derate), which leaves about 1 ns of the cycle. Every ``B_DOUT``
@@ -399,12 +399,12 @@ domain's own clock). Those lengths cover the two synchroniser flops and the
 handshakes, because the core's out-of-reset indication is stretched to 16
 clocks so that the APB side always sees it.
 
-=========  =================================  ===========================
-mode       case analysis                      clocks
-=========  =================================  ===========================
-``func``   ``scan_en = 0``, ``test_mode = 0``  118 MHz and 50 MHz
-``shift``  ``scan_en = 1``, ``test_mode = 1``  both 25 MHz
-=========  =================================  ===========================
+=========  ====================================  ===================
+mode       case analysis                         clocks
+=========  ====================================  ===================
+``func``   ``scan_en = 0``, ``test_mode = 0``    118 MHz and 50 MHz
+``shift``  ``scan_en = 1``, ``test_mode = 1``    both 25 MHz
+=========  ====================================  ===================
 
 Every flop is a ``sg13g2_sdfrbpq_1`` scan flop. The eight chains are stitched
 by location after global placement. Chains 0 to 6 hold the ``clk`` flops and
@@ -422,15 +422,15 @@ long edge, so the macros stand in five rows of two at the west side of the die
 and face each other across three channels, and the logic fills the east side
 at full height.
 
-=====================  ================  =====================
-row, north to south    macros            pins face
-=====================  ================  =====================
-1, on the north edge   line buffer 0     south, into channel A
-2                      line buffer 1     north, into channel A
-3, back to back with 2 line buffer 2     south, into channel B
-4                      line buffer 3     north, into channel B
-5, on the south edge   vertical state    north, into channel C
-=====================  ================  =====================
+========================  ================  =====================
+row, north to south       macros            pins face
+========================  ================  =====================
+1, on the north edge      line buffer 0     south, into channel A
+2                         line buffer 1     north, into channel A
+3, back to back with 2    line buffer 2     south, into channel B
+4                         line buffer 3     north, into channel B
+5, on the south edge      vertical state    north, into channel C
+========================  ================  =====================
 
 Across a row we place an 80 um strip at the west edge, the even macro, a 40 um
 gap, the odd macro and a 40 um keep-out, which gives 1,531 um. The input
