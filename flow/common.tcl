@@ -3,6 +3,14 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/$::env(DESIGN)/setup.tcl
 
+# A stage reads its own settings and those of the stages before it.
+foreach name {floorplan pdn place cts route finish} {
+  source $flow_dir/$::env(DESIGN)/settings/$name.tcl
+  if {$name eq $stage} {
+    break
+  }
+}
+
 set build $::env(BUILD)
 set reports $build/reports
 set sdc_file $::env(SDC)

@@ -1,5 +1,6 @@
 # Clock tree, then setup and hold repair at both corners
 
+set stage cts
 source [file dirname [file normalize [info script]]]/common.tcl
 
 read_stage 4_place

@@ -1,5 +1,6 @@
 # Fill, final views, parasitics and the GDS stream
 
+set stage finish
 source [file dirname [file normalize [info script]]]/common.tcl
 
 read_stage 6_route

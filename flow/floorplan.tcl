@@ -1,5 +1,6 @@
 # Floorplan: outline, rows, tracks, macros, pins, scan cells
 
+set stage floorplan
 source [file dirname [file normalize [info script]]]/common.tcl
 
 read_lef $tech_lef
@@ -10,8 +11,9 @@ link_design $design
 set block [ord::get_db_block]
 
 # Outline from the synthesized area. The core is sized for the netlist that
-# placement starts from: every register grows into its scan cell, and every
-# tied pin gets a tie cell of its own.
+# placement ends with: every register grows into its scan cell, every port
+# that synthesis ties gets a tie cell of its own, and the other tied pins
+# share one tie cell for each group of up to max_fanout.
 step "outline"
 set scan_master [[ord::get_db] findMaster $scan_cell]
 proc master_area {master} {
@@ -33,10 +35,24 @@ foreach inst [$block getInsts] {
   } elseif {[string match sg13g2_tie* [$master getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {
-        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
-        set tie_growth [expr {$tie_growth + ($loads - 1) * [master_area $master]}]
+        set tie_net [$iterm getNet]
       }
     }
+    set ports 0
+    set pins 0
+    foreach iterm [$tie_net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst} {
+        continue
+      }
+      if {[[$load getMaster] getName] eq [lindex $pass_buffer 0]} {
+        incr ports
+      } else {
+        incr pins
+      }
+    }
+    set ties [expr {($pins + $max_fanout - 1) / $max_fanout + $ports}]
+    set tie_growth [expr {$tie_growth + ($ties - 1) * [master_area $master]}]
   }
 }
 
@@ -81,8 +97,10 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # Netlist clean-up
 step "ties and buffers"
 set tie_lib [get_name [get_property [lindex [get_lib_cells [lindex $tie_low 0]] 0] library]]
-repair_tie_fanout -separation $tie_separation $tie_lib/[join $tie_low /]
-repair_tie_fanout -separation $tie_separation $tie_lib/[join $tie_high /]
+# Every tied pin gets a tie cell here, for global placement to put beside
+# it. Placement then merges them by location.
+repair_tie_fanout $tie_lib/[join $tie_low /]
+repair_tie_fanout $tie_lib/[join $tie_high /]
 remove_buffers
 
 # Scan cells go in now, because scan_replace crashes on IHP once the power

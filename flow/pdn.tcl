@@ -1,5 +1,6 @@
 # Power grid: Metal1 rails and TopMetal1 straps, with Metal5 straps over the SRAMs
 
+set stage pdn
 source [file dirname [file normalize [info script]]]/common.tcl
 
 read_stage 2_floorplan

@@ -1,5 +1,6 @@
 # Placement: port registers, global placement at both corners, scan chains, repair, legalisation
 
+set stage place
 source [file dirname [file normalize [info script]]]/common.tcl
 
 read_stage 3_pdn
@@ -99,6 +100,89 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# Tie cells. Every tied pin came with a tie cell of its own, which global
+# placement has put beside it. Pins are now split by location into groups
+# of up to max_fanout, and each group shares one tie cell at its centre.
+step "tie cells"
+
+proc tie_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Halves along the wider spread, each a whole number of groups
+proc split_groups {loads} {
+  set count [llength $loads]
+  if {$count <= $::max_fanout} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set groups [expr {($count + $::max_fanout - 1) / $::max_fanout}]
+  set split [expr {($groups / 2) * $::max_fanout}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$split - 1}]]] [split_groups [lrange $sorted $split end]]]
+}
+
+proc share_ties {master_name} {
+  set loads {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set output [tie_output $inst]
+    set net [$output getNet]
+    set pins [lsearch -all -inline -not -exact [$net getITerms] $output]
+    if {[llength [$net getBTerms]] > 0 || [llength $pins] != 1} {
+      continue
+    }
+    lappend loads [list [lindex $pins 0] {*}[centre [[lindex $pins 0] getInst]] $inst]
+  }
+  set groups [split_groups $loads]
+  foreach group $groups {
+    set keep [lindex $group 0 3]
+    set net [[tie_output $keep] getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load pin x y tie
+      incr sum_x $x
+      incr sum_y $y
+      if {$tie eq $keep} {
+        continue
+      }
+      set old_net [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old_net
+    }
+    set master [$keep getMaster]
+    set x [expr {$sum_x / [llength $group] - [$master getWidth] / 2}]
+    set y [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+    $keep setLocation $x $y
+    $keep setPlacementStatus PLACED
+  }
+  return [list [llength $loads] [llength $groups]]
+}
+
+set instances_before [llength [$block getInsts]]
+foreach tie [list $tie_high $tie_low] {
+  lassign [share_ties [lindex $tie 0]] pins ties
+  puts "[lindex $tie 0]: $pins tied pins on $ties tie cells"
+}
+puts "instances $instances_before before sharing tie cells, [llength [$block getInsts]] after"
 
 step "scan chains"
 source $flow_dir/scan.tcl

@@ -1,5 +1,6 @@
 # Global and detailed routing on Metal2 to Metal5
 
+set stage route
 source [file dirname [file normalize [info script]]]/common.tcl
 
 set ::clock_tree_built 1
@@ -29,7 +30,15 @@ check_placement -verbose
 
 step "detailed route"
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-check_antennas -report_file $reports/route_antennas.rpt
+
+# Global routing's antenna repair does not see the final wires, and each
+# further round costs another pass of the detailed router on the nets that
+# it touched.
+step "antennas after routing"
+for {set round 1} {[check_antennas -report_file $reports/route_antennas.rpt] > 0 && $round <= $antenna_rounds} {incr round} {
+  repair_antennas -ratio_margin 30
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+}
 
 step "timing"
 estimate_parasitics -global_routing

@@ -73,6 +73,25 @@ proc first_stage {inst} {
   return 0
 }
 
+# A register without a functional reset has RESET_B tied high. It must not
+# end a chain either, because its scan output is unknown until the first
+# clock after reset.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return [expr {[llength [$net getBTerms]] > 0}]
+  }
+  return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc chain_end {inst} {
+  return [expr {[has_reset $inst] && ![first_stage $inst]}]
+}
+
 proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -121,9 +140,9 @@ set scan_enable [$block findNet scan_en]
 set report [open $reports/scan_chains.txt w]
 dict for {chain order} $chains {
   set last_index [expr {[llength $order] - 1}]
-  for {set index $last_index} {$index >= 0 && [first_stage [lindex $order $index]]} {incr index -1} {}
+  for {set index $last_index} {$index >= 0 && ![chain_end [lindex $order $index]]} {incr index -1} {}
   if {$index < 0} {
-    error "chain $chain holds only synchroniser first stages"
+    error "chain $chain holds no register with a reset that may end it"
   }
   if {$index != $last_index} {
     set keep [lindex $order $index]

@@ -5,6 +5,7 @@ package require json
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/$::env(DESIGN)/setup.tcl
+source $flow_dir/$::env(DESIGN)/settings/synth.tcl
 set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports

@@ -25,3 +25,11 @@ puts "== west inputs"
 report_checks -path_delay max -corner slow -from [get_ports {in_valid in_sof in_eol in_data*}] -format end -group_path_count 5
 puts "== in_ready"
 report_checks -path_delay max -corner slow -to [get_ports in_ready] -digits 3
+
+puts "== east outputs"
+report_checks -path_delay max -corner slow -to [get_ports {out_valid out_sof out_eol out_data*}] -format end -group_path_count 3
+puts "== out_ready"
+report_checks -path_delay max -corner slow -from [get_ports out_ready] -format end -group_path_count 3
+puts "== APB"
+report_checks -path_delay max -corner slow -from [get_ports apb_p*] -format end -group_path_count 3
+report_checks -path_delay max -corner slow -to [get_ports apb_p*] -format end -group_path_count 3

@@ -1,0 +1,5 @@
+# Placement settings
+
+set place_density 0.62
+set port_buffer sg13g2_buf_4
+set port_register_patterns {in_* out_* apb_p*}
