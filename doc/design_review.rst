@@ -169,7 +169,8 @@ Second review
      - serious
      - Open. A fix needs both strips to derive the offset near the seam from
        the 64 columns that both receive. It is listed as open.
-     - none yet
+     - ``model/test_strips.py`` (two strips stitched), an expected failure
+       with a 6-code step at the seam for 8-code band steps
    * - S3
      - A core reset in mid-frame leaves the block counting rows of a frame it
        no longer knows, and an early start of frame could hang the input.

@@ -84,6 +84,16 @@ The line end is never in view for an output pixel, because the last output pixel
 is input column 991 and ``991 + 32 = 1023``. A horizontal run that reaches the
 line end is therefore always predicted.
 
+Each strip predicts from what it receives, so a band that crosses the seam
+between two strips with its end outside both look-ahead windows is ramped
+differently on either side, because the strips see different parts of the run
+before it. We have not built the fix, in which both strips derive the offset
+near the seam from the 64 columns they both receive and blend it into the
+normal ramp (open item ``strip_seam``). The continuity case in
+``model/test_strips.py`` measures a step of 6 codes between panel columns 959
+and 960 for band steps of 8 codes, where the rest of the band steps by at most
+1, and we keep it as an expected failure until the fix is in.
+
 Lengths and reciprocals
 ~~~~~~~~~~~~~~~~~~~~~~~
 
