@@ -39,7 +39,7 @@ endef
 
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash
 
-.PHONY: all synth floorplan pdn place cts route finish picture ci signoff handoff model clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish picture ci signoff handoff model clean FORCE
 
 all: finish
 
@@ -49,6 +49,7 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_eco.odb
 finish: $(BUILD)/7_finish.gds
 
 # Stage inputs
@@ -61,7 +62,8 @@ SETTINGS_3_pdn := $(SETTINGS_2_floorplan) $(SETTINGS)/pdn.tcl
 SETTINGS_4_place := $(SETTINGS_3_pdn) $(SETTINGS)/place.tcl
 SETTINGS_5_cts := $(SETTINGS_4_place) $(SETTINGS)/cts.tcl
 SETTINGS_6_route := $(SETTINGS_5_cts) $(SETTINGS)/route.tcl
-SETTINGS_7_finish := $(SETTINGS_6_route) $(SETTINGS)/finish.tcl
+SETTINGS_6_eco := $(SETTINGS_6_route) $(SETTINGS)/eco.tcl
+SETTINGS_7_finish := $(SETTINGS_6_eco) $(SETTINGS)/finish.tcl
 
 # The SDC sources its neighbours and the sign-off tool's helper.
 SDC_FILES := $(wildcard constraints/$(DESIGN)_*.sdc) /opt/signoff/sdc.tcl
@@ -73,6 +75,7 @@ INPUTS_3_pdn := $(FLOW)/pdn.tcl $(SETTINGS_3_pdn) $(OPENROAD_INPUTS)
 INPUTS_4_place := $(FLOW)/place.tcl $(FLOW)/scan.tcl $(FLOW)/checks.tcl $(SETTINGS_4_place) $(OPENROAD_INPUTS)
 INPUTS_5_cts := $(FLOW)/cts.tcl $(FLOW)/$(DESIGN)/clock.tcl $(SETTINGS_5_cts) $(OPENROAD_INPUTS)
 INPUTS_6_route := $(FLOW)/route.tcl $(SETTINGS_6_route) $(OPENROAD_INPUTS)
+INPUTS_6_eco := $(FLOW)/eco.tcl $(SETTINGS_6_eco) $(OPENROAD_INPUTS)
 INPUTS_7_finish := $(FLOW)/finish.tcl $(FLOW)/stream.py $(SETTINGS_7_finish) $(OPENROAD_INPUTS)
 
 ENVIRONMENT_1_synth = DESIGN=$(DESIGN) LOOKAHEAD=$(LOOKAHEAD) $(shell $(YOSYS) -V)
@@ -106,7 +109,10 @@ $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(SUMS)/5_cts.sum
 $(BUILD)/6_route.odb: $(BUILD)/5_cts.odb $(SUMS)/6_route.sum
 	$(call run,6_route,$(OPENROAD_RUN) $(FLOW)/route.tcl)
 
-$(BUILD)/7_finish.gds: $(BUILD)/6_route.odb $(SUMS)/7_finish.sum
+$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb $(SUMS)/6_eco.sum
+	$(call run,6_eco,$(OPENROAD_RUN) $(FLOW)/eco.tcl)
+
+$(BUILD)/7_finish.gds: $(BUILD)/6_eco.odb $(SUMS)/7_finish.sum
 	$(call run,7_finish,$(OPENROAD_RUN) $(FLOW)/finish.tcl)
 
 # A picture of a stage's layout for the run records (STAGE=6_route and so on)
@@ -146,7 +152,8 @@ signoff:
 	$(call check,reset_x_sim,python3 scripts/reset_x_sim.py $(BUILD)/7_finish.v)
 	$(call check,clock_report,ODB=$(BUILD)/7_finish.odb SPEF=$(BUILD)/7_finish.spef SDC=constraints/$(DESIGN)_func.sdc OUT=$(BUILD)/reports/clock_report.txt $(OPENROAD_RUN) scripts/clock_report.tcl)
 	$(call check,check_topmetal2,python3 scripts/check_topmetal2.py $(BUILD)/7_finish.gds)
-	$(call check,check_floorplan,python3 scripts/check_floorplan.py $(BUILD)/7_finish.def --top-layer $(TOP_LAYER))
+	@# The starting utilization applies to the placed design. Sign-off checks the final layers.
+	$(call check,check_floorplan,python3 scripts/check_floorplan.py $(BUILD)/4_place.def --top-layer $(TOP_LAYER))
 	$(call check,bad_inputs,python3 tests/cases/bad_inputs.py --stage $(BUILD)/7_finish)
 	@if [ -s $(FAILURES) ]; then echo "failed: $$(tr '\n' ' ' < $(FAILURES))"; exit 1; fi
 

@@ -4,21 +4,24 @@ Design review
 The plan was reviewed against the requirements before design work started, and
 a second set of cases was worked through the plan afterwards. Each row gives the
 failing case, its severity, the fix now in the specification (or the reason
-for none) and the test or run that covers it. Bench runs are named by their
-``+test=`` argument.
+for none), the test or run that covers it and its result. Bench runs are
+named by their ``+test=`` argument. Results are those of the whole sign-off run
+of the first full pass (commit e736b95), in which the bench and coverage
+passed, and of the model tests under pytest at the same commit.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 20
+   :widths: 5 28 8 28 18 13
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result
    * - R1
      - The pipeline had no rule for clocks without an input pair. With 362
        clocks of line blanking, output pairs 456 to 479 waited through the gap;
@@ -30,6 +33,7 @@ First review
        not stalled. Macros are enabled only for valid slots.
      - ``workload`` (line blanking, latency spread 0), ``stalls`` (random gaps
        and output stalls against the model)
+     - pass
    * - R2
      - A contour run that ended at an edge was ramped halfway across the edge
        (columns 10 to 19 at 100 between 99 and 300 ramped toward 200), and the
@@ -40,6 +44,7 @@ First review
        flag.
      - ``contours`` (horizontal and vertical cases against the model), the
        bench's edge invariant on every pixel of every run
+     - pass
    * - R3
      - With back-to-back frames a new bypass setting reached the tail of the
        previous frame.
@@ -48,6 +53,7 @@ First review
        and the new set is applied only then.
      - ``settings`` (bypass and threshold changed between frames at the
        shortest blanking, each frame bit-exact)
+     - pass
    * - R4
      - An APB write could wait forever on a core held in reset, and a core
        reset lost the settings.
@@ -56,6 +62,7 @@ First review
        cycles. A commit sends the whole set, and a copy is sent again after
        each reset of either domain.
      - ``resets`` (accesses while ``rst_n`` is low, core reset after bypass)
+     - pass
    * - R5
      - An APB reset alone left the copies out of step, and could change the
        transfer bus while the core captured it.
@@ -64,17 +71,20 @@ First review
        outstanding. The reset values are sent after an APB reset.
      - ``resets`` (APB reset swept across a handover, old set or reset values
        and never a mix)
+     - pass
    * - R6
      - The latency figure did not say which column it counted from.
      - serious
      - Latency is counted per pixel. The integration notes give the line-start
        offset of 56 clocks.
      - ``workload`` (``latency_clocks``, ``latency_spread_clocks``)
+     - pass (latency 40 clocks, spread 0)
    * - R7
      - Flush rows sent at one pair a clock left the last four rows early.
      - serious
      - Each flush row starts one measured line period after the one before.
      - ``workload`` (latency spread 0 over every row)
+     - pass
    * - R8
      - A short line made a line buffer read and write one address in one
        cycle.
@@ -82,79 +92,92 @@ First review
      - Short lines are padded to 512 transfers and long ones cut, each with a
        status flag.
      - ``framing`` (SRAM collision assertion live, output framing checked)
+     - pass
    * - R9
      - One idle clock a line made the throughput figure miss 236.
      - minor
      - The figure divides by the clocks in which ``in_valid`` was high.
      - ``workload``
+     - pass (236.13 Mpixel/s)
    * - R10
      - The flush costs four line periods between frames.
      - minor
      - None. Two pixels a clock is sustained within a frame, and the interface
        notes state the blanking that the upstream must leave.
      - ``settings`` (shortest blanking)
+     - pass
    * - R11
      - A "transfer during flush" flag could never fire.
      - minor
      - Dropped. The flags are short line, long line, early and missing start
        of frame.
      - ``framing``
+     - pass
    * - R12
      - 8-bit saturating run lengths stopped long vertical ramps at row 255.
      - minor
      - Both lengths use an 8-bit floating-point form.
      - ``contours`` (runs longer than 255 rows)
+     - pass
    * - R13
      - An update spread over several registers could straddle a frame start.
      - minor
      - The commit register sends the whole set at once.
      - ``settings``
+     - pass
    * - R14
      - The contour definition contradicted itself.
      - minor
      - Classification uses the largest absolute change over the channels.
      - model tests, ``contours``
+     - pass
    * - R15
      - The west macro region was about 1 um over, and 3:2 was set on the core.
      - minor
      - The die is 3:2, and the west strip and gaps leave a 40 um keep-out east
        of the odd macros.
      - floorplan check in CI
+     - pass on the placed design
    * - R16
      - The limits locked no corner.
      - minor
      - The three corners are locked, and the ECO gives its Liberty and
        extraction rules through second entries of the same names.
      - sign-off ``corners``
+     - pass (12 of 12 items)
    * - R17
      - The west input budget was overstated.
      - minor
      - About 2.4 ns from pin to D. Port registers are placed next to their
        pins and kept near the mean clock arrival.
      - sign-off ``clocks`` and ``slack``
+     - port skew passes at every corner; the first full pass failed slack on internal paths
    * - R18
      - ``cells = 60000`` lets synthesis reach 90,000 cells.
      - minor
      - None. The planned size is 30,000 and is measured at every synthesis.
      - synthesis cell count in each run record
+     - 30,639 logic cells at the first full pass; sign-off ``size`` passes
    * - R19
      - "Zero-extended" has two readings.
      - minor
      - The specification states four times the input (1023 leaves as 4092).
      - ``settings`` (bypass), model tests
+     - pass
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 20
+   :widths: 5 28 8 28 18 13
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result
    * - S1
      - Rows since the last step, stored in a short floating-point form and
        incremented by one each row, freeze at 32 because 33 is not
@@ -163,6 +186,7 @@ Second review
      - The increment is gated by the low exponent bits of the row index, so
        the count stays within one unit of its last bit.
      - model tests (runs of 100 to 2,160 rows), ``contours``
+     - pass
    * - S2
      - Adjacent strips compute different ramps for a band that crosses the
        seam, because each sees a different part of the previous run.
@@ -171,6 +195,7 @@ Second review
        the 64 columns that both receive. It is listed as open.
      - ``model/test_strips.py`` (two strips stitched), an expected failure
        with a 6-code step at the seam for 8-code band steps
+     - expected failure (open)
    * - S3
      - A core reset in mid-frame leaves the block counting rows of a frame it
        no longer knows, and an early start of frame could hang the input.
@@ -178,6 +203,7 @@ Second review
      - Outside a frame transfers are dropped until ``in_sof``. An early start
        of frame ends the old frame without a flush and starts the new one.
      - ``framing``, ``resets``
+     - pass
    * - S4
      - A reset or a deferred commit could send half-written settings.
      - serious
@@ -185,9 +211,11 @@ Second review
        source of the transfer register, with a pending flag for commits made
        while a send is in flight.
      - ``resets``, ``settings``
+     - pass
    * - S5
      - The ramp jumped inside a run when its true end came into view.
      - serious
      - From the point where the end comes into view, the ramp runs from the
        predicted level at that point to the true end.
      - model tests (the worked example), ``contours``
+     - pass

@@ -4,7 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/$::env(DESIGN)/setup.tcl
 
 # A stage reads its own settings and those of the stages before it.
-foreach name {floorplan pdn place cts route finish} {
+foreach name {floorplan pdn place cts route eco finish} {
   source $flow_dir/$::env(DESIGN)/settings/$name.tcl
   if {$name eq $stage} {
     break
@@ -47,9 +47,60 @@ proc read_constraints {} {
   set_timing_derate -early [expr {1.0 - $::derate}] -net_delay
   set_timing_derate -late [expr {1.0 + $::derate}] -net_delay
   source $::platform_dir/setRC.tcl
+  corner_wire_rc
   set_routing_layers -signal $::min_route_layer-$::max_route_layer \
     -clock $::min_route_layer-$::max_route_layer
   set_dont_use $::dont_use_cells
+}
+
+# The platform's wire and layer capacitances, scaled for each corner
+proc corner_wire_rc {} {
+  set fp [open $::platform_dir/setRC.tcl]
+  set lines [split [read $fp] "\n"]
+  close $fp
+  set scaled 0
+  foreach line $lines {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      dict for {corner factor} $::capacitance_factors {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+      }
+      incr scaled
+    } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+      dict for {corner factor} $::capacitance_factors {
+        set_wire_rc -corner $corner $kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+      }
+      incr scaled
+    }
+  }
+  if {$scaled != 7} {
+    error "expected 7 wire and layer capacitances in setRC.tcl, read $scaled"
+  }
+}
+
+# Parasitics of the routed wires for each corner, from the kit's nominal
+# extraction rules
+proc extract_corners {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set applied 1.0
+  dict for {corner factor} $::capacitance_factors {
+    set change [expr {$factor / $applied}]
+    adjust_rc -cc_factor $change -gndc_factor $change
+    set applied $factor
+    write_spef $::build/${name}_$corner.spef
+    read_spef -corner $corner $::build/${name}_$corner.spef
+  }
+}
+
+proc report_stage_timing {name} {
+  set file $::reports/${name}_timing.txt
+  report_worst_slack -max -digits 3 > $file
+  report_tns -max -digits 3 >> $file
+  report_worst_slack -min -digits 3 >> $file
+  report_tns -min -digits 3 >> $file
+  puts [exec cat $file]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::reports/${name}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::reports/${name}_hold.rpt
 }
 
 proc write_stage {name} {

@@ -16,6 +16,12 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Leaves that serve flops spread far apart, such as the line buffers' write
+# registers beside every SRAM row, get buffers along their wires.
+step "long clock wires"
+estimate_parasitics -placement
+repair_clock_nets
+
 step "legalisation"
 detailed_placement
 estimate_parasitics -placement

@@ -3,7 +3,7 @@
 set stage finish
 source [file dirname [file normalize [info script]]]/common.tcl
 
-read_stage 6_route
+read_stage 6_eco
 set block [ord::get_db_block]
 
 # Decap cells break Metal1 spacing on this kit, so the fill is plain filler.

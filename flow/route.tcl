@@ -15,9 +15,12 @@ foreach {layer adjustment} $route_adjustment {
 }
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
+# Placement estimates miss the long wires to and between the SRAM rows, so
+# slew and capacitance are repaired again on the global routes.
 step "timing repair"
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -41,10 +44,7 @@ for {set round 1} {[check_antennas -report_file $reports/route_antennas.rpt] > 0
 }
 
 step "timing"
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3 > $reports/route_timing.txt
-report_tns -max -digits 3 >> $reports/route_timing.txt
-report_worst_slack -min -digits 3 >> $reports/route_timing.txt
-puts [exec cat $reports/route_timing.txt]
+extract_corners 6_route
+report_stage_timing route
 
 write_stage 6_route

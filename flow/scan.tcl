@@ -135,6 +135,42 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 dict set chains $scan_apb_chain [chain_order [dict get $domains $scan_apb_clock]]
 
+# A stripe may hold no register that can end a chain. It then takes the
+# nearest such register from another core chain that has more than one.
+proc eligible_ends {order} {
+  return [lmap inst $order {expr {[chain_end $inst] ? $inst : [continue]}}]
+}
+
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set order [dict get $chains $chain]
+  if {[llength [eligible_ends $order]] > 0} {
+    continue
+  }
+  lassign [location [lindex $order end]] end_x end_y
+  set best ""
+  for {set other 0} {$other < $core_chains} {incr other} {
+    set candidates [eligible_ends [dict get $chains $other]]
+    if {$other == $chain || [llength $candidates] < 2} {
+      continue
+    }
+    foreach inst $candidates {
+      lassign [location $inst] x y
+      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      if {$best eq "" || $distance < [lindex $best 2]} {
+        set best [list $inst $other $distance]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no chain can lend chain $chain a register with a reset to end on"
+  }
+  lassign $best inst other
+  set other_order [dict get $chains $other]
+  dict set chains $other [lreplace $other_order [lsearch -exact $other_order $inst] [lsearch -exact $other_order $inst]]
+  dict set chains $chain [concat $order [list $inst]]
+  puts "chain $chain ends on [$inst getName], taken from chain $other"
+}
+
 # Stitching
 set scan_enable [$block findNet scan_en]
 set report [open $reports/scan_chains.txt w]

@@ -58,7 +58,7 @@ setattr -unset init
 hierarchy -check -top $design
 
 # Generic synthesis
-synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
+synth -top $design -flatten -noabc -nordff -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete t:\$print
 renames -wire

@@ -61,9 +61,42 @@ purpose.
      - not run
      - 803,577
      - 45,417
+   * - first-pass (scan, tree, routing, GDS)
+     - 9733e5d
+     - placement
+     - +0.073
+     - 0
+     - n/a
+     - not run
+     - not run
+     - not recorded
+     - 35,202
+   * - first-pass
+     - 9733e5d
+     - clock tree
+     - +0.021
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - first-pass, whole sign-off run
+     - e736b95
+     - routed, extracted
+     - -0.063
+     - -0.101
+     - -0.147
+     - 0
+     - 0 router, 147 NW.b1
+     - 814,085
+     - 39,791
 
 Records
 -------
 
 * `2026-12-25-trial.rst <2026-12-25-trial.rst>`_: first synthesis and
   placement at full size, the LOOKAHEAD setting, and the scan enable budget.
+* `2026-12-25-first-pass.rst <2026-12-25-first-pass.rst>`_: scan, clock tree,
+  routing and GDS for the first time, the whole sign-off run and the fixes
+  that its seven failures called for.

@@ -4,6 +4,10 @@
 set derate 0.05
 set max_slew 0.8
 
+# Sign-off times the slow corner with maximum RC and the fast one with
+# minimum RC, both as the kit's nominal capacitance scaled by these factors.
+set capacitance_factors {slow 1.12 fast 0.88}
+
 # Routing layers
 set min_route_layer Metal2
 set max_route_layer Metal5
@@ -29,7 +33,9 @@ proc die_height {cell_area macro_area} {
 set west_strip 80.0
 set macro_gap 40.0
 set macro_keepout 40.0
-set macro_halo 2.0
+# The SRAM's n-well reaches close to its west and east edges, and a cell row
+# 2 um away broke the kit's 1.8 um p-well rule between wells (NW.b1).
+set macro_halo 4.0
 set min_channel 120.0
 set channel_density 0.6
 

@@ -1,0 +1,106 @@
+# Timing ECO on the routed database, timed with extracted parasitics
+
+set stage eco
+source [file dirname [file normalize [info script]]]/common.tcl
+
+set ::clock_tree_built 1
+read_stage 6_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+step "parasitics"
+foreach corner [dict keys $capacitance_factors] {
+  read_spef -corner $corner $build/6_route_$corner.spef
+}
+report_stage_timing eco_before
+
+# Pins and places before the edits, to find the nets that need new wires
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+proc place_of {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+set places_before [dict create]
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [place_of $inst]
+}
+
+step "repair"
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only new and resized cells move. Everything else is locked for the
+# legaliser and released afterwards.
+step "placement"
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name] && [dict get $places_before $name] eq [place_of $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# A net whose pins changed, or whose cells moved, loses its detailed wires
+# and is routed again.
+step "changed nets"
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne [place_of $inst]} {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "moved cells [dict size $moved], nets to route again $rerouted"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+step "detailed route"
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+for {set round 1} {[check_antennas -report_file $reports/eco_antennas.rpt] > 0 && $round <= $antenna_rounds} {incr round} {
+  repair_antennas -ratio_margin 30
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
+
+step "timing"
+extract_corners 6_eco
+report_stage_timing eco
+
+write_stage 6_eco
