@@ -491,7 +491,14 @@ Clock structure
 built with at most 8 loads a buffer, the kit's fanout limit. The tree builder
 would put the SRAMs on a macro tree of their own that arrives well before the
 flops that capture their read data, so their clock pins are taken off the net
-while the tree is built. Each SRAM then gets a buffer of its own beside the
-leaf buffer of its capture flops, so that it sits at their level of the tree.
+while the tree is built. Most capture flops sit behind the clock gates of
+the line buffers and the filter, while the SRAMs run on ``clk`` itself, so
+each SRAM gets a buffer of its own on the parent net of the nearest leaf that
+no gate feeds. That puts it at the level of the registers without changing
+its clock. The tree builder places a gated tree's root buffer at the centre
+of its sinks, and the gate (``sg13g2_slgcp_1``, the kit's only size) would
+then drive a long wire. We move each such root buffer beside its gate. A
+clock net left with more than 8 loads is split by location, and clock wires
+that are too long for their slew get buffers.
 ``scripts/clock_report.tcl`` reports the insertion delay and skew of each
 clock at each corner, and the skew between each SRAM and its capture flops.

@@ -82,6 +82,7 @@ proc corner_wire_rc {} {
 proc extract_corners {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build/$name.spef
   set applied 1.0
   dict for {corner factor} $::capacitance_factors {
     set change [expr {$factor / $applied}]

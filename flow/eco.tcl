@@ -36,9 +36,12 @@ foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [place_of $inst]
 }
 
+# Slew and capacitance were repaired on the global routes. Here the
+# resizer has no estimate for the wires of the cells it adds (EST-0027), and
+# a repair_design pass built scan_en chains that lost 0.6 ns once routed, so
+# only timing is repaired.
 step "repair"
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -3,7 +3,9 @@
 set stage finish
 source [file dirname [file normalize [info script]]]/common.tcl
 
+set ::clock_tree_built 1
 read_stage 6_eco
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Decap cells break Metal1 spacing on this kit, so the fill is plain filler.
@@ -18,9 +20,8 @@ step "views"
 write_stage 7_finish
 
 step "parasitics"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/7_finish.spef
+extract_corners 7_finish
+report_stage_timing finish
 
 step "stream"
 exec $::env(KLAYOUT) -zz -r $flow_dir/stream.py \

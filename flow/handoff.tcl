@@ -25,7 +25,7 @@ foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
 read_db $build/7_finish.odb
-read_spef $build/7_finish.spef
+read_spef $build/7_finish_$corner.spef
 
 # write_timing_model counts an input's driving cell into every arc, so the
 # view is written from the functional constraints without them.
@@ -42,9 +42,7 @@ close $target
 read_sdc $model_sdc
 write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
 
-# The kit's extraction rules hold a single process model, so every corner
-# gets the same parasitics.
-file copy -force $build/7_finish.spef $handoff/${design}_$corner.spef
+file copy -force $build/7_finish_$corner.spef $handoff/${design}_$corner.spef
 
 if {$corner eq "slow"} {
   write_abstract_lef $handoff/$design.lef

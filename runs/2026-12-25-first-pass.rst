@@ -66,9 +66,9 @@ check          report line                                 cause and fix
 equiv, rtl     4 of 3120 macro inputs differ:              The flow hung each SRAM's clock beside its
                ``u_vs_odd.u_macro/A_CLK`` and three more   capture flops. The vertical state's capture
                                                            flops sit behind a clock gate, so the two
-                                                           SRAMs ended up on the gated clock. The
-                                                           SRAM buffer now goes above the topmost
-                                                           gate.
+                                                           SRAMs ended up on the gated clock. Each
+                                                           SRAM buffer now hangs on the parent of
+                                                           the nearest leaf that no gate feeds.
 rtl            18 of 6839 registers' next states differ,   Yosys merged the ``distance_3`` registers
                18 RTL registers without a partner          into the read ports of the view-fraction
                (``u_ramp_h.distance_3[11]`` and more)      ROMs and recreated them under new names.

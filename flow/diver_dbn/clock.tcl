@@ -19,31 +19,53 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -balance_levels
 
-# Each SRAM gets a buffer of its own beside the leaf buffer of its capture
-# flops, on the same parent net, so that it sits at their level of the tree
-# without breaking the fanout limit of 8 on that leaf.
-# The SRAMs run on the free clock. Where their capture flops sit behind a
-# clock gate, the SRAM buffer goes on the net that feeds the topmost gate,
-# which clocks the SRAM somewhat ahead of those flops.
-proc free_clock_net {net} {
-  set free $net
+# The SRAMs run on clk itself, while most of their capture flops sit behind
+# clock gates. Each SRAM gets a buffer of its own on the parent net of the
+# nearest leaf whose path to the root passes no gate, which puts it at the
+# level of the registers without changing its clock. Parents already at the
+# fanout limit of 8 are passed over.
+proc gated {net} {
   while {[set driver [driver_of $net]] ne ""} {
     set inst [$driver getInst]
     if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm CLK] getNet]
-      set free $net
-    } elseif {[set input [$inst findITerm A]] ne "NULL"} {
-      set net [$input getNet]
-    } else {
-      break
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+set leaves {}
+set parent_loads [dict create]
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+      incr registers
     }
   }
-  return $free
+  if {$registers == 0 || [gated $net]} {
+    continue
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  dict set parent_loads [$parent getName] [expr {[llength [$parent getITerms]] - 1}]
+  lassign [[$driver getInst] getLocation] x y
+  lappend leaves [list [$driver getInst] $parent $x $y]
+}
+if {[llength $leaves] == 0} {
+  error "no leaf of the free clock found for the SRAMs"
 }
 
 set captures [dict create]
 foreach sram $srams {
-  set leaf_nets [dict create]
   foreach iterm [$sram getITerms] {
     if {![string match {B_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
@@ -51,20 +73,33 @@ foreach sram $srams {
     foreach load [[$iterm getNet] getITerms] {
       if {[[$load getMTerm] getName] eq "D"} {
         dict lappend captures [$sram getName] [$load getInst]
-        set clock_net [[[$load getInst] findITerm CLK] getNet]
-        dict incr leaf_nets [$clock_net getName]
       }
     }
   }
-  if {[dict size $leaf_nets] == 0} {
+  if {![dict exists $captures [$sram getName]]} {
     error "no capture flops found for [$sram getName]"
   }
-  set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_nets] 0]
-  set leaf [driver_of [$block findNet $leaf_name]]
-  set parent [free_clock_net [[[$leaf getInst] findITerm A] getNet]]
+
+  lassign [[$sram findITerm B_CLK] getAvgXY] found sram_x sram_y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf leaf_inst parent x y
+    if {[dict get $parent_loads [$parent getName]] >= $max_fanout} {
+      continue
+    }
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $leaf $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "every parent of a free clock leaf is at the fanout limit"
+  }
+  lassign [lindex $best 0] leaf_inst parent
+  dict incr parent_loads [$parent getName]
 
   set name [$sram getName]_clock
-  set buffer [odb::dbInst_create $block [[$leaf getInst] getMaster] ${name}_buffer]
+  set buffer [odb::dbInst_create $block [$leaf_inst getMaster] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -72,9 +107,9 @@ foreach sram $srams {
   foreach pin {A_CLK B_CLK} {
     [$sram findITerm $pin] connect $net
   }
-  lassign [[$sram findITerm B_CLK] getAvgXY] found x y
-  $buffer setLocation $x $y
+  $buffer setLocation $sram_x $sram_y
   $buffer setPlacementStatus PLACED
+  puts "[$sram getName]: clocked beside [$leaf_inst getName], [format %.0f [ord::dbu_to_microns [lindex $best 1]]] um away"
 }
 
 # The tree builder can leave a root with more loads than the kit's fanout
@@ -121,3 +156,25 @@ foreach net [$block getNets] {
   }
 }
 global_connect
+
+# The tree builder puts a gated tree's root buffer at the centre of its
+# sinks, which can be far from the gate. The gate (sg13g2_slgcp_1, the only
+# size) then drives that wire itself: the line buffers' gate took 1.7 ns at
+# global route. The root buffer is moved beside its gate so that it drives
+# the long wire instead.
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+  set root [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || [$root findITerm A] eq "NULL"} {
+    puts "[$inst getName]: [llength $loads] loads on the gated clock, left as built"
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  puts "[$inst getName]: root buffer [$root getName] moved beside the gate"
+}
