@@ -493,11 +493,12 @@ would put the SRAMs on a macro tree of their own that arrives well before the
 flops that capture their read data, so their clock pins are taken off the net
 while the tree is built. Most capture flops sit behind the clock gates of
 the line buffers and the filter, while the SRAMs run on ``clk`` itself, so
-each SRAM gets a buffer of its own on the parent net of the nearest leaf that
-no gate feeds. That puts it at the level of the registers without changing
-its clock. The tree builder places a gated tree's root buffer at the centre
+each SRAM gets a buffer of its own on the nearest parent net of a leaf that
+no gate feeds. That puts it near the level of the registers without changing
+its clock. The buffer stands beside the parent's driver and drives the wire
+to the SRAM. The tree builder places a gated tree's root buffer at the centre
 of its sinks, and the gate (``sg13g2_slgcp_1``, the kit's only size) would
-then drive a long wire. We move each such root buffer beside its gate. A
+then drive a long wire, so each gate drives a ``sg13g2_buf_16`` beside it. A
 clock net left with more than 8 loads is split by location, and clock wires
 that are too long for their slew get buffers.
 ``scripts/clock_report.tcl`` reports the insertion delay and skew of each

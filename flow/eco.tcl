@@ -102,8 +102,10 @@ for {set round 1} {[check_antennas -report_file $reports/eco_antennas.rpt] > 0 &
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 }
 
+# The database is written ahead of extraction, which drops the router's
+# patches.
+write_stage 6_eco
+
 step "timing"
 extract_corners 6_eco
 report_stage_timing eco
-
-write_stage 6_eco

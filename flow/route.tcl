@@ -43,8 +43,10 @@ for {set round 1} {[check_antennas -report_file $reports/route_antennas.rpt] > 0
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 }
 
+# The database is written ahead of extraction, which drops the router's
+# patches.
+write_stage 6_route
+
 step "timing"
 extract_corners 6_route
 report_stage_timing route
-
-write_stage 6_route

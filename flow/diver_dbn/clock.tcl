@@ -20,10 +20,11 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -distance_between_buffers $cts_buffer_distance -balance_levels
 
 # The SRAMs run on clk itself, while most of their capture flops sit behind
-# clock gates. Each SRAM gets a buffer of its own on the parent net of the
-# nearest leaf whose path to the root passes no gate, which puts it at the
-# level of the registers without changing its clock. Parents already at the
-# fanout limit of 8 are passed over.
+# clock gates. Each SRAM gets a buffer of its own on the nearest parent net
+# of a leaf whose path to the root passes no gate, which puts it at the level
+# of the registers without changing its clock. The buffer stands beside the
+# parent's driver and drives the long wire to the SRAM itself. Parents
+# already at the fanout limit of 8 are passed over.
 proc gated {net} {
   while {[set driver [driver_of $net]] ne ""} {
     set inst [$driver getInst]
@@ -56,8 +57,12 @@ foreach net [$block getNets] {
     continue
   }
   set parent [[[$driver getInst] findITerm A] getNet]
+  set parent_driver [driver_of $parent]
+  if {$parent_driver eq ""} {
+    continue
+  }
   dict set parent_loads [$parent getName] [expr {[llength [$parent getITerms]] - 1}]
-  lassign [[$driver getInst] getLocation] x y
+  lassign [[$parent_driver getInst] getLocation] x y
   lappend leaves [list [$driver getInst] $parent $x $y]
 }
 if {[llength $leaves] == 0} {
@@ -95,7 +100,7 @@ foreach sram $srams {
   if {$best eq ""} {
     error "every parent of a free clock leaf is at the fanout limit"
   }
-  lassign [lindex $best 0] leaf_inst parent
+  lassign [lindex $best 0] leaf_inst parent x y
   dict incr parent_loads [$parent getName]
 
   set name [$sram getName]_clock
@@ -107,9 +112,9 @@ foreach sram $srams {
   foreach pin {A_CLK B_CLK} {
     [$sram findITerm $pin] connect $net
   }
-  $buffer setLocation $sram_x $sram_y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "[$sram getName]: clocked beside [$leaf_inst getName], [format %.0f [ord::dbu_to_microns [lindex $best 1]]] um away"
+  puts "[$sram getName]: clocked from [$parent getName], [format %.0f [ord::dbu_to_microns [lindex $best 1]]] um away"
 }
 
 # The tree builder can leave a root with more loads than the kit's fanout
@@ -157,24 +162,27 @@ foreach net [$block getNets] {
 }
 global_connect
 
-# The tree builder puts a gated tree's root buffer at the centre of its
-# sinks, which can be far from the gate. The gate (sg13g2_slgcp_1, the only
-# size) then drives that wire itself: the line buffers' gate took 1.7 ns at
-# global route. The root buffer is moved beside its gate so that it drives
-# the long wire instead.
+# A clock gate (sg13g2_slgcp_1, the kit's only size) drives the wire to its
+# tree's root buffer itself, and the tree builder puts that buffer at the
+# centre of the gate's registers. The line buffers' registers stand beside
+# every SRAM row, and their gate took 1.7 ns at global route so. Each gate
+# now drives a large buffer beside it, which drives that wire instead.
 foreach inst [$block getInsts] {
   if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
     continue
   }
   set output [$inst findITerm GCLK]
-  set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
-  set root [[lindex $loads 0] getInst]
-  if {[llength $loads] != 1 || [$root findITerm A] eq "NULL"} {
-    puts "[$inst getName]: [llength $loads] loads on the gated clock, left as built"
-    continue
-  }
+  set tree [$output getNet]
+  set name [$inst getName]_output
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $output disconnect
+  $output connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tree
   lassign [$inst getLocation] x y
-  $root setLocation $x $y
-  $root setPlacementStatus PLACED
-  puts "[$inst getName]: root buffer [$root getName] moved beside the gate"
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName]: drives $cts_root_buffer [$buffer getName]"
 }
