@@ -491,12 +491,11 @@ Clock structure
 built with at most 8 loads a buffer, the kit's fanout limit. The tree builder
 would put the SRAMs on a macro tree of their own that arrives well before the
 flops that capture their read data, so their clock pins are taken off the net
-while the tree is built. Most capture flops sit behind the clock gates of
-the line buffers and the filter, while the SRAMs run on ``clk`` itself, so
-each SRAM gets a buffer of its own on the nearest parent net of a leaf that
-no gate feeds. That puts it near the level of the registers without changing
-its clock. The buffer stands beside the parent's driver and drives the wire
-to the SRAM. The tree builder places a gated tree's root buffer at the centre
+while the tree is built. Each SRAM then gets a buffer of its own on the
+nearest parent net of a register leaf of its own tree (the line buffers'
+gated clock for the line buffers, ``clk`` for the vertical state). That puts
+it near the level of its capture flops without changing its clock. The
+buffer stands beside the parent's driver and drives the wire to the SRAM. The tree builder places a gated tree's root buffer at the centre
 of its sinks, and the gate (``sg13g2_slgcp_1``, the kit's only size) would
 then drive a long wire, so each gate drives a ``sg13g2_buf_16`` beside it. A
 clock net left with more than 8 loads is split by location, and clock wires

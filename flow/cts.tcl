@@ -20,7 +20,7 @@ set_propagated_clock [all_clocks]
 # registers beside every SRAM row, get buffers along their wires.
 step "long clock wires"
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_max_wire_length
 
 step "legalisation"
 detailed_placement
@@ -46,6 +46,7 @@ report_clock_skew > $reports/cts_skew.rpt
 step "timing repair"
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+repair_design
 detailed_placement
 check_placement -verbose
 

@@ -23,6 +23,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair puts weak delay cells in front of the SRAMs, whose inputs allow
+# less slew than the cells, and routing adds to the wire. The second pass
+# keeps a margin for that.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt

@@ -4,10 +4,28 @@
 # arrives well before the flops that capture their read data. Their clock
 # pins are taken off the net for the build and hung on the register tree
 # afterwards.
+# The net that starts a clock tree: a clock gate's output, or a port
+proc tree_source {net} {
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [$input getNet]
+  }
+  return [join [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
 set srams {}
+set sram_sources [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
     lappend srams $inst
+    dict set sram_sources [$inst getName] [tree_source [[$inst findITerm A_CLK] getNet]]
     foreach pin {A_CLK B_CLK} {
       [$inst findITerm $pin] disconnect
     }
@@ -19,27 +37,12 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -balance_levels
 
-# The SRAMs run on clk itself, while most of their capture flops sit behind
-# clock gates. Each SRAM gets a buffer of its own on the nearest parent net
-# of a leaf whose path to the root passes no gate, which puts it at the level
-# of the registers without changing its clock. The buffer stands beside the
-# parent's driver and drives the long wire to the SRAM itself. Parents
-# already at the fanout limit of 8 are passed over.
-proc gated {net} {
-  while {[set driver [driver_of $net]] ne ""} {
-    set inst [$driver getInst]
-    if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
-      return 1
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
-  }
-  return 0
-}
-
+# Each SRAM gets a buffer of its own on the nearest parent net of a register
+# leaf of its own tree (the line buffers' gated clock, or clk for the
+# vertical state), which puts it near the level of the registers without
+# changing its clock. The buffer stands beside the parent's driver and drives
+# the long wire to the SRAM itself. Parents already at the fanout limit of 8
+# are passed over.
 set leaves {}
 set parent_loads [dict create]
 foreach net [$block getNets] {
@@ -53,7 +56,7 @@ foreach net [$block getNets] {
       incr registers
     }
   }
-  if {$registers == 0 || [gated $net]} {
+  if {$registers == 0} {
     continue
   }
   set parent [[[$driver getInst] findITerm A] getNet]
@@ -63,10 +66,10 @@ foreach net [$block getNets] {
   }
   dict set parent_loads [$parent getName] [expr {[llength [$parent getITerms]] - 1}]
   lassign [[$parent_driver getInst] getLocation] x y
-  lappend leaves [list [$driver getInst] $parent $x $y]
+  lappend leaves [list [$driver getInst] $parent $x $y [tree_source $parent]]
 }
 if {[llength $leaves] == 0} {
-  error "no leaf of the free clock found for the SRAMs"
+  error "no register leaf found for the SRAMs"
 }
 
 set captures [dict create]
@@ -88,8 +91,8 @@ foreach sram $srams {
   lassign [[$sram findITerm B_CLK] getAvgXY] found sram_x sram_y
   set best ""
   foreach leaf $leaves {
-    lassign $leaf leaf_inst parent x y
-    if {[dict get $parent_loads [$parent getName]] >= $max_fanout} {
+    lassign $leaf leaf_inst parent x y source
+    if {$source ne [dict get $sram_sources [$sram getName]] || [dict get $parent_loads [$parent getName]] >= $max_fanout} {
       continue
     }
     set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
@@ -98,7 +101,7 @@ foreach sram $srams {
     }
   }
   if {$best eq ""} {
-    error "every parent of a free clock leaf is at the fanout limit"
+    error "no parent of a leaf on the tree of [dict get $sram_sources [$sram getName]] has room for [$sram getName]"
   }
   lassign [lindex $best 0] leaf_inst parent x y
   dict incr parent_loads [$parent getName]

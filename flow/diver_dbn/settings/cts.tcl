@@ -8,3 +8,4 @@ set cts_buffer_distance 100
 set hold_margin 0.05
 set setup_margin 0.0
 set clock_gate_pattern sg13g2_*lgcp*
+set clock_max_wire_length 400
