@@ -119,19 +119,27 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Halves along the wider spread, each a whole number of groups
+# Halves along the wider spread, each a whole number of groups, until a group
+# has at most max_fanout pins within tie_span of each other. A tie cell is
+# weak, and eight SRAM pins 450 um apart broke their slew limit at the fast
+# corner.
 proc split_groups {loads} {
   set count [llength $loads]
-  if {$count <= $::max_fanout} {
-    return [list $loads]
-  }
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [ord::microns_to_dbu $::tie_span]
+  if {$count <= $::max_fanout && $width <= $span && $height <= $span} {
+    return [list $loads]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set groups [expr {($count + $::max_fanout - 1) / $::max_fanout}]
-  set split [expr {($groups / 2) * $::max_fanout}]
+  if {$count <= $::max_fanout} {
+    set split [expr {$count / 2}]
+  } else {
+    set groups [expr {($count + $::max_fanout - 1) / $::max_fanout}]
+    set split [expr {($groups / 2) * $::max_fanout}]
+  }
   return [concat [split_groups [lrange $sorted 0 [expr {$split - 1}]]] [split_groups [lrange $sorted $split end]]]
 }
 

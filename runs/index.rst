@@ -91,6 +91,36 @@ purpose.
      - 0 router, 147 NW.b1
      - 814,085
      - 39,791
+   * - second-pass-a, whole sign-off run
+     - c1d9afb
+     - routed, ECO, extracted
+     - +0.408
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 841,920
+     - not recorded
+   * - second-pass-b (placement)
+     - 93be419
+     - placement
+     - -0.061
+     - -0.091
+     - n/a
+     - not run
+     - not run
+     - not recorded
+     - 37,956
+   * - second-pass-b, whole sign-off run
+     - 93be419
+     - routed, ECO, extracted
+     - +0.412
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 852,646
+     - 43,179
 
 Records
 -------
@@ -100,3 +130,6 @@ Records
 * `2026-12-25-first-pass.rst <2026-12-25-first-pass.rst>`_: scan, clock tree,
   routing and GDS for the first time, the whole sign-off run and the fixes
   that its seven failures called for.
+* `2026-12-25-second-pass.rst <2026-12-25-second-pass.rst>`_: the first
+  pass's fixes, five tries at the SRAM clocks and gated trees, two whole
+  sign-off runs.

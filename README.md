@@ -8,41 +8,60 @@ two pixels per clock to the FRC and dither stage. The chip carries four
 instances. The block is implemented on IHP SG13G2 at 118 MHz with ten 512x32
 two-port SRAMs.
 
-![Placed layout](runs/2026-12-25-trial-place.png)
+![Routed layout](runs/2026-12-25-second-pass-finish.png)
 
 ## Targets and results
 
+The block is one level, so its own timing is its flat timing.
+
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.59 ns setup at placement, ideal clocks | run trial-place-c, commit 922f91f |
-| hold, slow and fast corners | 0.05 ns uncertainty | repaired after the clock tree; not yet measured on a routed database | |
-| APB clock | 20 ns, asynchronous | +7.67 ns at placement | trial-place-c |
-| west input stream | 5.5 ns in, 5.5 ns out | +2.07 ns in, +1.76 ns on `in_ready` at placement | trial-place-c |
-| throughput | at least 236 Mpixel/s | 236.13 Mpixel/s | bench `workload`, commit dae5e6f |
-| latency | at most 4 lines + 40 clocks, fixed | 4 lines + 40 clocks, spread 0 | bench `workload`, commit dae5e6f |
-| size | about 30,000 instances | 30,639 logic cells synthesized, 44,747 placed instances | trial-place-c |
-| outline | 3:2 at 53% starting utilization | 2,546 x 1,697 um die, 53.2% at floorplan, 54% placed | trial-place-c |
-| layers | signals Metal2 to Metal5, nothing on TopMetal2 | met at placement (floorplan check) | trial-place-c |
-| static IR drop | 3% per rail | not measured | |
+| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.412 ns setup, 0 failing endpoints | run second-pass-b, commit 93be419 |
+| hold, every corner and mode | 0.05 ns uncertainty | +0.042 ns (fast corner) | second-pass-b |
+| APB clock `apb_clk` | 20 ns, asynchronous to `clk` | +7.126 ns | second-pass-b |
+| west input stream | 5.5 ns in, 5.5 ns out | +1.345 ns on the inputs | second-pass-b |
+| SRAM read paths | met at 8.47 ns | +0.412 ns worst (`u_vs_odd` to `state_1`) | second-pass-b |
+| throughput | at least 236 Mpixel/s | 236.13 Mpixel/s | bench `workload`, second-pass-b |
+| latency | at most 4 lines + 40 clocks, fixed | 4 lines + 40 clocks, spread 0 | bench `workload`, second-pass-b |
+| size | about 30,000 cells | 32,791 logic cells synthesized, 37,956 placed instances | second-pass-b |
+| outline | 3:2 at 53% starting utilization | 2,523 x 1,682 um die, 53.2% at the floorplan | second-pass-b |
+| layers | signals Metal2 to Metal5, supplies on TopMetal1, nothing on TopMetal2 | met (sign-off `routing`, TopMetal2 check) | second-pass-b |
+| static IR drop | 3% per rail | 0.185% on VDD, 0.137% on VSS, supplies ideal at the TopMetal1 pins | second-pass-b |
+| power | none set | 112.6 mW (41.3 mW clock network, 36.1 mW SRAMs) at the typical corner on `workload` | second-pass-b |
+| DRC and LVS | clean | 0 DRC markers over 862 rules, LVS 0 opens and 0 shorts, 0 router violations | second-pass-b |
 | kit update by ECO | no banned cell left | not started | |
-| sign-off | SIGNOFF PASS | `lock`, `design`, `bench`, `mutants` pass; the whole run has not been made | |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 27 passed, 5 not applicable, electrical and clocks failed | second-pass-b |
 
 ## Status
 
-The block is **not signed off**. The specification, model, RTL, testbench,
-constraints and the flow through placement are in place, and the bench
-passes with every output checked against the model. The flow also runs
-through routing and GDS, but no routed database has been judged by the whole
-sign-off run yet. Open items stand in `signoff/pending`. The RTL is not
-frozen.
+The block is **not signed off**. The last whole sign-off run (run
+second-pass-b, commit 93be419) ended in `SIGNOFF FAIL`. Of its 34 checks, 27
+passed, five had nothing to judge, and two failed by small margins:
+electrical (SRAM input slew, 2 pins at the slow corner, worst 0.5985 ns
+against 0.5952) and clocks (2 of 215 port registers 0.521 ns from the mean
+clock arrival against 0.5).
+Both stand in `signoff/pending` with their figures. Timing, equivalence,
+gate-level simulation, DRC, LVS, antennas and IR drop pass. The project's
+own checks (scan shift through all eight chains, no unknown control output
+after reset, the clock report, TopMetal2, and the floorplan and scan targets
+on the placed design) pass on the same build. The SDC sets no clock-pin slew
+limit of its own, so the project has no separate clock-pin slew check.
+The run records in `runs/` give the history and the reasons.
 
-Known open points:
+The RTL is frozen at commit 27ff981, its last change, and CI runs coverage
+on every landing. A later RTL change needs a reason from a report line, a review
+finding or a failing test, and its commit message names it.
 
+Open points:
+
+* The SRAM input slew and port register skew misses above. The flow now
+  bounds each shared tie cell's pins to 40 um and repairs slew with a 35%
+  margin; the port skew has no fix yet.
 * A band that crosses the seam between two strips is ramped differently on
-  either side (design review case S2).
-* 9,190 of the placed instances are tie cells, one for each tied pin.
-* `scripts/reset_x_sim.py` fails: chains 1 to 6 end on flops without reset,
-  so `scan_out[1..6]` are unknown after reset.
+  either side (design review S2). `model/test_strips.py` measures a 6-code
+  step at the seam and is kept as an expected failure.
+* The kit update by ECO has not started.
+* Sign-off did not check metal density.
 
 ## Repository
 
@@ -54,10 +73,10 @@ Known open points:
 | `tb/` | self-checking top-level testbench |
 | `tests/` | vector generator; `tests/cases/` holds the generated vectors and bad inputs for the own checks |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the block's setup, floorplan and clock files |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the block's setup, floorplan and clock files, and its settings by stage |
 | `scripts/` | the project's own checks (floorplan and scan targets, scan shift, reset X, clocks, TopMetal2) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, a record of each run that decided something, and the figures of the last whole sign-off run (`signoff.csv`) |
 
 ## Tools
 
@@ -70,7 +89,13 @@ Icarus Verilog, KLayout, Python 3 with pytest, the IHP SG13G2 PDK in
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, run by `.ci/run`: model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan target check |
-| `make place`, `make route`, `make finish` | the flow up to a stage; each stage saves its database under `build/diver_dbn/` and restarts from the stage whose inputs changed |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
+| `make ci` | the landing checks, run by `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check, which must also reject a broken floorplan |
+| `make place`, `make route`, `make eco`, `make finish` | the flow up to a stage; each stage saves its database under `build/diver_dbn/` and reruns when the content of its inputs changes |
+| `make signoff` | everything from a clean build folder to GDS, the whole sign-off run and the project's own checks |
+| `make handoff` | GDS, netlist, the SDC of each mode, and a Liberty view, parasitics and LEF abstract for integration, under `build/handoff/` |
+| `make picture STAGE=6_route` | a PNG of a stage's layout |
+| `make model` | the model's tests |
 | `python3 tests/gen_cases.py` | regenerate the test vectors from the model |
+
+Runs repeat exactly at a fixed thread count (`THREADS`, 4 by default; the
+records name theirs).
