@@ -452,22 +452,22 @@ in the north-east corner under its pins.
 The die comes from the synthesized cell area and the ten macros at 53%
 starting utilization. Every register grows into its scan flop, and each group
 of up to eight tied pins (the kit's fanout limit) gets one tie cell. The
-figures are from the first full pass (LOOKAHEAD 32):
+figures are from the second full pass (LOOKAHEAD 32, run second-pass-b):
 
 ============================================  ============
 item                                          um2
 ============================================  ============
-synthesized cells                             573,421
+synthesized cells                             592,884
 growth by scan flops                          98,878
 shared tie cells                              8,484
 ten macros                                    1,506,501
-core at 53% utilization                       4,126,951
+core at 53% utilization                       4,163,674
 ============================================  ============
 
 With a margin ``m`` of 11.34 um between die and core and a die height ``h``,
 the core is ``(1.5 h - 2 m)(h - 2 m)``. Solving for the core area above gives a
-die of 2,511.84 by 1,674.54 um (4.206 mm2), on the placement grid, and the three
-channels between the macro rows come out 191, 181 and 181 um high. This die
+die of 2,523.36 by 1,682.10 um (4.245 mm2), on the placement grid, and the three
+channels between the macro rows come out 191, 185 and 185 um high. This die
 area is the figure that the block's limits will hold. The floorplan stage
 recomputes it from each synthesis and writes it to its report, so a change of
 the netlist moves the die.
