@@ -3,11 +3,11 @@ Second full pass: the first pass's failures fixed in the flow
 
 The second pass rebuilt the block from synthesis with the fixes that the first
 whole sign-off run called for (see the first-pass record), and found on the
-way more faults of the flow's own making. It took two whole sign-off runs:
-run second-pass-a on the flow of commit c1d9afb, and run second-pass-b on
-the flow of commit 93be419, both with ``make finish`` at 8 threads. The RTL
-is unchanged since commit 27ff981. The picture and the flow figures are
-those of second-pass-b.
+way more faults of the flow's own making. It took three whole sign-off runs:
+second-pass-a on the flow of commit c1d9afb, second-pass-b on 93be419 and
+second-pass-c on 193f2de, all with ``make finish`` at 8 threads. The RTL is
+unchanged since commit 27ff981. The picture is that of second-pass-c, the
+flow figures those of second-pass-b unless a row says otherwise.
 
 .. image:: 2026-12-25-second-pass-finish.png
    :width: 600
@@ -89,6 +89,8 @@ placement, ideal clocks    -0.061      -0.091      n/a         37,956
 clock tree                 +0.013      0           +0.050      n/a
 routing, extracted         +0.415      0           -0.252      n/a
 timing ECO, extracted      +0.412      0           +0.040      43,179
+c: placement               -0.061      -0.091      n/a         38,614
+c: timing ECO, extracted   +0.313      0           +0.007      43,701
 =========================  ==========  ==========  ==========  ===========
 
 Global routing had no overflow (Metal2 37.0%, Metal3 37.1%, Metal4 9.1%,
@@ -131,9 +133,43 @@ The remaining slew misses are SRAM inputs driven by tie cells whose eight
 pins spread over 235 by 447 um (``u_lb2_odd.u_macro/B_DIN[7]``, 0.43 ns at the
 fast corner against 0.38), and one data net that feeds two SRAMs across
 channel A. The flow now bounds each tie cell's pins to 40 um and repairs slew
-with a 35% margin at global route. The port skew miss is 21 ps on two
-``u_out_port.skid_data`` registers, which sit 0.52 ns before the mean arrival
-of 2.827 ns at the slow corner. It has no fix yet.
+with a 35% margin at global route. The port skew miss was 21 ps on two
+``u_out_port.skid_data`` registers, which sat 0.52 ns before the mean arrival
+of 2.827 ns at the slow corner.
+
+Run second-pass-c
+-----------------
+
+With tie cells bounded to 40 um (1,806 tie cells instead of 1,148, placed
+instances 38,614) and the 35% slew margin, both misses went. The whole run
+then failed only because the two rows of ``signoff/pending`` had nothing left
+under them::
+
+    fail pending/*: nothing fails under the pending row diver_dbn:electrical: remove the row
+    fail pending/port_skew/func/slow_1p08V_125C/clk: nothing fails under the pending row ...
+
+The rows were removed, and ``signoff run --only electrical,clocks`` then
+passed both checks on the same build. The worst SRAM input slew is now
+0.544 ns at the slow corner (limit 0.595) and 0.273 ns at the fast corner
+(limit 0.38). The port skew is 0.466 ns (limit 0.5), and the skew on ``clk``
+fell to 0.94 ns at the slow corner. Margins are thin in two places, which the
+next pass should widen: hold is +0.008 ns at the fast corner on
+``u_vrun.state_write[1]`` to ``u_vs_even.u_macro/A_DIN[1]``, and port skew is
+34 ps inside its limit. Worst paths of run second-pass-c::
+
+    func  slow  setup +0.314  u_line_buffers.win_row[0] -> u_filter.u_vrun.end_following_0[0]/D
+    func  slow  hold  +0.023  u_filter.u_vrun.state_write[1] -> u_vs_even.u_macro/A_DIN[1]
+    func  typ   setup +1.658  in_data[8] -> u_in_port.input_word[8]/D
+    func  fast  hold  +0.008  u_filter.u_vrun.state_write[1] -> u_vs_even.u_macro/A_DIN[1]
+    shift slow  setup +7.211  u_cfg_cdc.report[2] -> u_apb_regs.status[2]/D
+    shift fast  hold  +0.008  u_filter.u_vrun.state_write[1] -> u_vs_even.u_macro/A_DIN[1]
+
+All other checks of run second-pass-c passed, DRC included (862 rules, in
+1,586 s). Static IR drop was 0.156% on VDD and 0.119% on VSS, and power on the
+``workload`` run 112.4 mW at the typical corner. The project's checks passed
+on the same build: scan shift through all 8 chains, reset X, TopMetal2, the
+floorplan and scan targets, and every check's broken input.
+
 
 Project checks on second-pass-b: scan shift passed through all 8 chains
 (1,227 shifts), no control output was unknown after reset, TopMetal2 was

@@ -121,6 +121,16 @@ purpose.
      - 0
      - 852,646
      - 43,179
+   * - second-pass-c, whole sign-off run
+     - 193f2de
+     - routed, ECO, extracted
+     - +0.314
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 854,880
+     - 43,701
 
 Records
 -------
@@ -131,5 +141,5 @@ Records
   routing and GDS for the first time, the whole sign-off run and the fixes
   that its seven failures called for.
 * `2026-12-25-second-pass.rst <2026-12-25-second-pass.rst>`_: the first
-  pass's fixes, five tries at the SRAM clocks and gated trees, two whole
+  pass's fixes, five tries at the SRAM clocks and gated trees, three whole
   sign-off runs.

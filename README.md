@@ -16,37 +16,38 @@ The block is one level, so its own timing is its flat timing.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.412 ns setup, 0 failing endpoints | run second-pass-b, commit 93be419 |
-| hold, every corner and mode | 0.05 ns uncertainty | +0.042 ns (fast corner) | second-pass-b |
-| APB clock `apb_clk` | 20 ns, asynchronous to `clk` | +7.126 ns | second-pass-b |
-| west input stream | 5.5 ns in, 5.5 ns out | +1.345 ns on the inputs | second-pass-b |
-| SRAM read paths | met at 8.47 ns | +0.412 ns worst (`u_vs_odd` to `state_1`) | second-pass-b |
-| throughput | at least 236 Mpixel/s | 236.13 Mpixel/s | bench `workload`, second-pass-b |
-| latency | at most 4 lines + 40 clocks, fixed | 4 lines + 40 clocks, spread 0 | bench `workload`, second-pass-b |
-| size | about 30,000 cells | 32,791 logic cells synthesized, 37,956 placed instances | second-pass-b |
-| outline | 3:2 at 53% starting utilization | 2,523 x 1,682 um die, 53.2% at the floorplan | second-pass-b |
-| layers | signals Metal2 to Metal5, supplies on TopMetal1, nothing on TopMetal2 | met (sign-off `routing`, TopMetal2 check) | second-pass-b |
-| static IR drop | 3% per rail | 0.185% on VDD, 0.137% on VSS, supplies ideal at the TopMetal1 pins | second-pass-b |
-| power | none set | 112.6 mW (41.3 mW clock network, 36.1 mW SRAMs) at the typical corner on `workload` | second-pass-b |
-| DRC and LVS | clean | 0 DRC markers over 862 rules, LVS 0 opens and 0 shorts, 0 router violations | second-pass-b |
+| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.314 ns setup, 0 failing endpoints | run second-pass-c, commit 193f2de |
+| hold, every corner and mode | 0.05 ns uncertainty | +0.008 ns (fast corner) | second-pass-c |
+| APB clock `apb_clk` | 20 ns, asynchronous to `clk` | +7.074 ns | second-pass-c |
+| west input stream | 5.5 ns in, 5.5 ns out | +1.039 ns on the inputs | second-pass-c |
+| port registers near the mean clock arrival | 0.5 ns | 0.466 ns | second-pass-c |
+| SRAM input slew | 0.595 ns slow, 0.38 ns fast | 0.544 ns slow, 0.273 ns fast | second-pass-c |
+| throughput | at least 236 Mpixel/s | 236.13 Mpixel/s | bench `workload`, second-pass-c |
+| latency | at most 4 lines + 40 clocks, fixed | 4 lines + 40 clocks, spread 0 | bench `workload`, second-pass-c |
+| size | about 30,000 cells | 32,791 logic cells synthesized, 38,614 placed instances | second-pass-c |
+| outline | 3:2 at 53% starting utilization | 2,523 x 1,682 um die, 53.2% at the floorplan | second-pass-c |
+| layers | signals Metal2 to Metal5, supplies on TopMetal1, nothing on TopMetal2 | met (sign-off `routing`, TopMetal2 check) | second-pass-c |
+| static IR drop | 3% per rail | 0.156% on VDD, 0.119% on VSS, supplies ideal at the TopMetal1 pins | second-pass-c |
+| power | none set | 112.4 mW (41.2 mW clock network, 36.1 mW SRAMs) at the typical corner on `workload` | second-pass-c |
+| DRC and LVS | clean | 0 DRC markers over 862 rules, LVS 0 opens and 0 shorts, 0 router violations | second-pass-c |
 | kit update by ECO | no banned cell left | not started | |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 27 passed, 5 not applicable, electrical and clocks failed | second-pass-b |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL` on two stale pending rows only: 27 passed, 5 not applicable; electrical and clocks pass once the rows are removed | second-pass-c |
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run (run
-second-pass-b, commit 93be419) ended in `SIGNOFF FAIL`. Of its 34 checks, 27
-passed, five had nothing to judge, and two failed by small margins:
-electrical (SRAM input slew, 2 pins at the slow corner, worst 0.5985 ns
-against 0.5952) and clocks (2 of 215 port registers 0.521 ns from the mean
-clock arrival against 0.5).
-Both stand in `signoff/pending` with their figures. Timing, equivalence,
-gate-level simulation, DRC, LVS, antennas and IR drop pass. The project's
-own checks (scan shift through all eight chains, no unknown control output
-after reset, the clock report, TopMetal2, and the floorplan and scan targets
-on the placed design) pass on the same build. The SDC sets no clock-pin slew
-limit of its own, so the project has no separate clock-pin slew check.
-The run records in `runs/` give the history and the reasons.
+The block is **not signed off**. The last whole sign-off run (run second-
+pass-c, commit 193f2de) ended in `SIGNOFF FAIL`, but every check passed on the
+design: the only failures were the two rows of `signoff/pending` that the run
+before it had needed, under which nothing failed any more. The rows were
+removed, and `signoff run --only electrical,clocks` then passed both on the
+same build. A whole run without those rows has not been made yet. Timing,
+equivalence, RTL match, gate-level simulation, DRC, LVS, antennas and IR drop
+pass. The project's own checks (scan shift through all eight chains, no
+unknown control output after reset, the clock report, TopMetal2, and the
+floorplan and scan targets on the placed design) pass on the same build. The
+SDC sets no clock-pin slew limit of its own, so the project has no separate
+clock-pin slew check. The run records in `runs/` give the history and the
+reasons.
 
 The RTL is frozen at commit 27ff981, its last change, and CI runs coverage
 on every landing. A later RTL change needs a reason from a report line, a review
@@ -54,12 +55,12 @@ finding or a failing test, and its commit message names it.
 
 Open points:
 
-* The SRAM input slew and port register skew misses above. The flow now
-  bounds each shared tie cell's pins to 40 um and repairs slew with a 35%
-  margin; the port skew has no fix yet.
 * A band that crosses the seam between two strips is ramped differently on
-  either side (design review S2). `model/test_strips.py` measures a 6-code
-  step at the seam and is kept as an expected failure.
+  either side (design review S2, `strip_seam` in `signoff/pending`).
+  `model/test_strips.py` measures a 6-code step at the seam and is kept as an
+  expected failure.
+* Hold at the fast corner (+0.008 ns) and port skew (34 ps inside its limit)
+  have thin margins.
 * The kit update by ECO has not started.
 * Sign-off did not check metal density.
 
