@@ -61,6 +61,11 @@ Open points:
   expected failure.
 * Hold at the fast corner (+0.008 ns) and port skew (34 ps inside its limit)
   have thin margins.
+* The outline counts one tie cell for each 8 tied pins. The 40 um bound on
+  a tie cell's pins now gives 658 more (1,806 in all), which the outline does
+  not count, a small fraction of the core.
+* Skew on `clk` is 0.94 ns at the slow corner, wider than it needs to be
+  since the long clock wires got buffers. Timing passes with it.
 * The kit update by ECO has not started.
 * Sign-off did not check metal density.
 
