@@ -66,6 +66,12 @@ Open points:
   not count, a small fraction of the core.
 * Skew on `clk` is 0.94 ns at the slow corner, wider than it needs to be
   since the long clock wires got buffers. Timing passes with it.
+* Six mutants of the sign-off draw survive the bench, which still passes
+  the mutant check (90% and 85%): `received_bypass`'s handshake term
+  inverted in `dbn_cfg_cdc`, `alive_count[3]` inverted, `u_vrun.valid_0`
+  stuck at 1, and no reset on `u_in_port.skid_valid`, `u_in_port.slot_row`
+  and the settings request synchroniser's first stage. None has a test
+  that catches it yet.
 * The kit update by ECO has not started.
 * Sign-off did not check metal density.
 
