@@ -179,3 +179,15 @@ check rejected its broken input. The clock report gives 1.28 ns of skew on
 buffers on long clock wires came in. Timing passes with it, but it is wider
 than it needs to be.
 
+Run second-pass-d
+-----------------
+
+With the two rows gone, the whole sign-off run was made again on the build of
+second-pass-c (commit 5bc63f1)::
+
+    SIGNOFF PASS diver_dbn: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are those of second-pass-c (setup +0.314 ns, hold +0.008 ns,
+112.4 mW) and stand in ``runs/signoff.csv``. The seam between strips
+(``strip_seam``) is still open as a design point that sign-off does not
+judge.

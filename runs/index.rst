@@ -131,6 +131,16 @@ purpose.
      - 0
      - 854,880
      - 43,701
+   * - second-pass-d, whole sign-off run (build of second-pass-c)
+     - 5bc63f1
+     - routed, ECO, extracted
+     - +0.314
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 854,880
+     - 43,701
 
 Records
 -------

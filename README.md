@@ -31,23 +31,24 @@ The block is one level, so its own timing is its flat timing.
 | power | none set | 112.4 mW (41.2 mW clock network, 36.1 mW SRAMs) at the typical corner on `workload` | second-pass-c |
 | DRC and LVS | clean | 0 DRC markers over 862 rules, LVS 0 opens and 0 shorts, 0 router violations | second-pass-c |
 | kit update by ECO | no banned cell left | not started | |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL` on two stale pending rows only: 27 passed, 5 not applicable; electrical and clocks pass once the rows are removed | second-pass-c |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS`: 29 passed, 5 not applicable | run second-pass-d, commit 5bc63f1 |
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run (run second-
-pass-c, commit 193f2de) ended in `SIGNOFF FAIL`, but every check passed on the
-design: the only failures were the two rows of `signoff/pending` that the run
-before it had needed, under which nothing failed any more. The rows were
-removed, and `signoff run --only electrical,clocks` then passed both on the
-same build. A whole run without those rows has not been made yet. Timing,
-equivalence, RTL match, gate-level simulation, DRC, LVS, antennas and IR drop
-pass. The project's own checks (scan shift through all eight chains, no
-unknown control output after reset, the clock report, TopMetal2, and the
-floorplan and scan targets on the placed design) pass on the same build. The
-SDC sets no clock-pin slew limit of its own, so the project has no separate
-clock-pin slew check. The run records in `runs/` give the history and the
-reasons.
+The block is **signed off** by the `signoff` command at 118 MHz: the whole run
+second-pass-d (commit 5bc63f1, on the build of run second-pass-c) ended in
+`SIGNOFF PASS`, with 29 checks passed and 5 with nothing to judge (frozen,
+rebuilt, levels, faults, record). The run before it, second-pass-c, had failed
+only on two rows of `signoff/pending` under which nothing failed any more, and
+those rows were removed. Timing, equivalence, RTL match, gate-level
+simulation, DRC, LVS, antennas, electrical limits, clocks and IR drop pass.
+The project's own checks (scan shift through all eight chains, no unknown
+control output after reset, the clock report, TopMetal2, and the floorplan and
+scan targets on the placed design) pass on the same build. The SDC sets no
+clock-pin slew limit of its own, so the project has no separate clock-pin slew
+check. The design still has the open points below, which sign-off does not
+judge, and the kit update by ECO is still to come. The run records in `runs/`
+give the history and the reasons.
 
 The RTL is frozen at commit 27ff981, its last change, and CI runs coverage
 on every landing. A later RTL change needs a reason from a report line, a review
