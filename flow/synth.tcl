@@ -57,12 +57,33 @@ setattr -unset init
 
 hierarchy -check -top $design
 
-# Generic synthesis
-synth -top $design -flatten -noabc -nordff -extra-map +/choices/kogge-stone.v
+# opt without merging registers: they are held apart by a keep attribute
+# during the merge passes, and then released so that constant and unloaded
+# ones are still removed.
+proc opt_apart {args} {
+  set registers {t:$_*DFF* t:$_DLATCH*}
+  setattr -set keep 1 {*}$registers
+  opt {*}$args
+  setattr -unset keep {*}$registers
+  opt_dff
+  opt_clean {*}[expr {"-purge" in $args ? "-purge" : ""}]
+}
+
+# Generic synthesis. The fine stage is written out so that registers which
+# only turn out equal once bit-blasted are not merged: each keeps the name
+# of its RTL register, which the comparison with the RTL pairs it by.
+set extra_map +/choices/kogge-stone.v
+synth -top $design -flatten -noabc -nordff -extra-map $extra_map -run begin:fine
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map $extra_map
+opt_apart -fast
+synth -top $design -run check:
 chformal -remove
 delete t:\$print
 renames -wire
-opt -purge
+opt_apart -purge
 
 # Registers
 set dont_use_args {}
