@@ -585,6 +585,23 @@ of its sinks, and the gate (``sg13g2_slgcp_1``, the kit's only size) would
 then drive a long wire, so each gate drives a ``sg13g2_buf_16`` beside it. A
 clock net left with more than 8 loads is split by location, and clock wires
 that are too long for their slew get buffers.
+
+The builder leaves a few registers as outliers: hung straight on a branch
+net, or more than 150 um from their leaf driver (the input port's gated
+tree had registers up to 600 um away). Each such register gets a
+``sg13g2_buf_4`` beside it, which gives it a leaf's depth and a short wire
+to its clock pin.
+
+Port budgets count from the mean clock arrival at the registers, and the
+registers on port paths must stay within 0.5 ns of it (early arrival, with
+the derate) at every corner. The output port's registers sit at the east
+edge on short branches and arrive early. After the tree, each leaf that
+clocks a register on a port path of ``clk`` more than 0.15 ns (late
+arrival, placement estimate, slow corner) before the mean gets a
+``sg13g2_buf_2`` in front of its driver, one a round for up to four rounds,
+and every other sink of that leaf moves with it. The lead of 0.15 ns leaves
+room for what routing adds (about 0.07 ns on the output port's leaves in run
+release-a). The flow reports the rounds in ``cts_port_clock.txt``.
 ``scripts/clock_report.tcl`` reports the insertion delay and skew of each
 clock at each corner, and the skew between each SRAM and its capture flops.
 

@@ -26,6 +26,11 @@ step "legalisation"
 detailed_placement
 estimate_parasitics -placement
 
+step "port registers"
+source $flow_dir/port_clock.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM clock against the mean of its capture flops
 set fp [open $reports/cts_sram_skew.txt w]
 dict for {name flops} $captures {

@@ -37,6 +37,57 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -balance_levels
 
+# The builder hangs a few registers straight on a branch net, or far from
+# their leaf driver, as outliers. In run release-a one such register was
+# clocked 0.57 ns before the mean and another 480 um behind a long-wire
+# buffer at 266 ps of slew. Each gets a buffer of its own beside it, which
+# gives it the depth of a leaf and a short wire.
+set strays 0
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  set branch 0
+  set sinks {}
+  lassign [[$driver getInst] getLocation] x y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    # The builder's dummy loads have an input A too, and no output net.
+    if {[[$iterm getMTerm] getName] eq "A"} {
+      set output [$inst findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+        set branch 1
+      }
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm D] ne "NULL"} {
+      lassign [$inst getLocation] sink_x sink_y
+      lappend sinks [list $iterm [ord::dbu_to_microns [expr {abs($sink_x - $x) + abs($sink_y - $y)}]]]
+    }
+  }
+  foreach sink $sinks {
+    lassign $sink iterm distance
+    if {!$branch && $distance <= $clock_stray_distance} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name clock_stray_$strays
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_stray_buffer] ${name}_buffer]
+    set leaf [odb::dbNet_create $block $name]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $leaf
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    lassign [$inst getLocation] sink_x sink_y
+    $buffer setLocation $sink_x $sink_y
+    $buffer setPlacementStatus PLACED
+    puts "[$inst getName]: [format %.0f $distance] um from [[$driver getInst] getName][expr {$branch ? " on a branch" : ""}], buffered as $name"
+    incr strays
+  }
+}
+puts "$strays outlying registers buffered"
+
 # Each SRAM gets a buffer of its own on the nearest parent net of a register
 # leaf of its own tree (the line buffers' gated clock, or clk for the
 # vertical state), which puts it near the level of the registers without

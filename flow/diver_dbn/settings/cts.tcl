@@ -9,3 +9,15 @@ set hold_margin 0.05
 set setup_margin 0.0
 set clock_gate_pattern sg13g2_*lgcp*
 set clock_max_wire_length 400
+# Registers hung on a branch or this far (um) from their leaf driver get a
+# buffer of their own.
+set clock_stray_distance 150
+set clock_stray_buffer sg13g2_buf_4
+# Registers on port paths of these clocks are brought within this lead (ns)
+# of the mean arrival at the corner, by up to this many buffers a leaf.
+set port_clock {clk}
+set port_clock_corner slow
+set port_clock_lead 0.15
+set port_clock_rounds 4
+set port_clock_buffer sg13g2_buf_2
+set port_clock_skip {clk apb_clk test_mode rst_n apb_rst_n scan_*}
