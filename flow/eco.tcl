@@ -42,6 +42,42 @@ foreach inst [$block getInsts] {
 # only timing is repaired.
 step "repair"
 global_route -start_incremental
+
+# The SRAMs' read data pins allow 64 fF at the slow corner. Global routing
+# kept some of the long wires to their capture flops under that, and the
+# routed wires of run release-b were extracted at up to 75.5 fF. A net whose
+# extracted load exceeds eco_macro_cap_max gets a buffer at the macro's pin,
+# which then drives the wire. The margin allows for the neighbours' wires
+# that this stage routes again (4 fF more was seen). repair_design with a
+# margin on these nets alone was tried first and left two of them over the
+# limit, since it judged their load at the fast corner.
+proc total_capacitance {net corner} {
+  sta::redirect_string_begin
+  report_net -corner $corner -digits 5 [get_full_name $net]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $text -> low - high]} {
+    error "no total capacitance for [get_full_name $net] in: $text"
+  }
+  return [expr {$high ne "" ? $high : $low}]
+}
+set macro_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
+  set load [total_capacitance $net $eco_macro_cap_corner]
+  if {$load <= $eco_macro_cap_max} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell $eco_macro_buffer -net $net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_output_buffer
+  puts [format "%s: %.1f fF, buffered" [get_full_name $pin] [expr {$load * 1000}]]
+  incr macro_buffers
+}
+puts "$macro_buffers macro outputs buffered"
+
 # Buffer removal crashed the resizer here on a routed database (signal 11 in
 # UnbufferMove), so it is left out.
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal

@@ -5,3 +5,8 @@ set eco_setup_margin 0.05
 # on a scan data pin in run release-a (-0.6 ps against +35 ps), so the
 # margin covers that gap with some to spare.
 set eco_hold_margin 0.09
+# SRAM output nets with more load than this (pF, extracted, at the corner)
+# get a buffer at the pin: 70% of the pins' 64 fF.
+set eco_macro_cap_max 0.045
+set eco_macro_cap_corner slow
+set eco_macro_buffer sg13g2_buf_4
