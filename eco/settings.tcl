@@ -7,5 +7,10 @@ set kit_replacements {
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 }
 
-set kit_setup_margin 0.05
+# The ECO repairs on extracted parasitics where it has them and on estimates
+# for the nets that it changes. On release-c the repair ended at +0.065 ns
+# on its own reading and -0.112 ns once the changed nets were routed and
+# extracted (a long path from u_in_port.skid_valid to in_ready), so the
+# margin covers that gap.
+set kit_setup_margin 0.3
 set kit_hold_margin 0.05
