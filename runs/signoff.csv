@@ -3,33 +3,33 @@ diver_dbn,bench_cycles,21538
 diver_dbn,bench_latency_clocks,40
 diver_dbn,bench_latency_spread_clocks,0
 diver_dbn,bench_throughput_mpix_s,236.13
-diver_dbn,cell_area_um2,1.05561e+06
+diver_dbn,cell_area_um2,1.05981e+06
 diver_dbn,core_area_um2,4.14908e+06
 diver_dbn,die_area_um2,4.24454e+06
-diver_dbn,excepted_endpoints,576
+diver_dbn,excepted_endpoints,590
 diver_dbn,exceptions,13
-diver_dbn,hold_slack_ns,-0.000649
+diver_dbn,hold_slack_ns,0.066356
 diver_dbn,max_delays_ns,8.47
 diver_dbn,period_ns,8.47
-diver_dbn,power_mw,126.961
-diver_dbn,setup_slack_ns,0.117455
-diver_dbn,synth_cells,45016
-diver_dbn,timed_endpoints,32438
-diver_dbn,wire_length_um,3.16775e+06
+diver_dbn,power_mw,127.449
+diver_dbn,setup_slack_ns,0.110404
+diver_dbn,synth_cells,44947
+diver_dbn,timed_endpoints,32616
+diver_dbn,wire_length_um,3.14971e+06
 diver_dbn_eco,bench_cycles,21538
 diver_dbn_eco,bench_latency_clocks,40
 diver_dbn_eco,bench_latency_spread_clocks,0
 diver_dbn_eco,bench_throughput_mpix_s,236.13
-diver_dbn_eco,cell_area_um2,1.06351e+06
+diver_dbn_eco,cell_area_um2,1.06744e+06
 diver_dbn_eco,core_area_um2,4.14908e+06
 diver_dbn_eco,die_area_um2,4.24454e+06
-diver_dbn_eco,excepted_endpoints,576
+diver_dbn_eco,excepted_endpoints,590
 diver_dbn_eco,exceptions,13
-diver_dbn_eco,hold_slack_ns,0.007176
+diver_dbn_eco,hold_slack_ns,0.024797
 diver_dbn_eco,max_delays_ns,8.47
 diver_dbn_eco,period_ns,8.47
-diver_dbn_eco,power_mw,128.216
-diver_dbn_eco,setup_slack_ns,0.051283
-diver_dbn_eco,synth_cells,45016
-diver_dbn_eco,timed_endpoints,32438
-diver_dbn_eco,wire_length_um,3.17055e+06
+diver_dbn_eco,power_mw,128.619
+diver_dbn_eco,setup_slack_ns,0.105342
+diver_dbn_eco,synth_cells,44947
+diver_dbn_eco,timed_endpoints,32616
+diver_dbn_eco,wire_length_um,3.1512e+06

@@ -40,122 +40,120 @@ start = "build/diver_dbn/7_finish.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the banned sg13g2_nand2b_1 and sg13g2_nor2b_1 become their wider drive-2 cells, and where a replacement did not fit in place the legaliser moved it to the nearest free sites, as it did cells that repair sized up; every other start cell keeps its place. make eco_except writes this list from the ECO's instance report"
 except = [
-  "_36934_", "_36988_", "_37013_", "_37141_", "_37186_", "_37472_", "_37552_", "_37593_",
-  "_37604_", "_37615_", "_37620_", "_37651_", "_37661_", "_37693_", "_37716_", "_37748_",
-  "_37795_", "_37885_", "_37969_", "_38048_", "_38071_", "_38116_", "_38322_", "_38378_",
-  "_38427_", "_38430_", "_38496_", "_38497_", "_38542_", "_38549_", "_38598_", "_38722_",
-  "_38741_", "_38773_", "_38781_", "_38790_", "_38817_", "_38822_", "_38871_", "_38877_",
-  "_38880_", "_38907_", "_38948_", "_38969_", "_39029_", "_39071_", "_39275_", "_39299_",
-  "_39309_", "_39342_", "_39366_", "_39367_", "_39492_", "_39603_", "_39643_", "_39645_",
-  "_39654_", "_39712_", "_39714_", "_39725_", "_39758_", "_39889_", "_39966_", "_40092_",
-  "_40118_", "_40124_", "_40163_", "_40286_", "_40341_", "_40445_", "_40491_", "_40528_",
-  "_40562_", "_40593_", "_40608_", "_40649_", "_40838_", "_41015_", "_41020_", "_41046_",
-  "_41079_", "_41124_", "_41136_", "_41255_", "_41375_", "_41475_", "_41481_", "_41502_",
-  "_41534_", "_41543_", "_41574_", "_41762_", "_41799_", "_41815_", "_41819_", "_41826_",
-  "_41827_", "_41860_", "_41874_", "_41897_", "_41915_", "_41966_", "_41971_", "_41978_",
-  "_41984_", "_42104_", "_42115_", "_42385_", "_42397_", "_42425_", "_42487_", "_42497_",
-  "_42805_", "_42835_", "_42866_", "_42867_", "_42942_", "_42948_", "_43018_", "_43105_",
-  "_43106_", "_43148_", "_43229_", "_43337_", "_43513_", "_43515_", "_43530_", "_43658_",
-  "_43753_", "_43771_", "_43794_", "_43798_", "_43930_", "_43960_", "_44042_", "_44095_",
-  "_44113_", "_44258_", "_44284_", "_44565_", "_44578_", "_44641_", "_44839_", "_44847_",
-  "_44928_", "_45042_", "_45082_", "_45165_", "_45217_", "_45452_", "_45619_", "_45639_",
-  "_45662_", "_45666_", "_45737_", "_45778_", "_45786_", "_45792_", "_45795_", "_45827_",
-  "_45836_", "_45903_", "_45917_", "_45953_", "_45967_", "_46038_", "_46235_", "_46277_",
-  "_46392_", "_46436_", "_46466_", "_46475_", "_46502_", "_46541_", "_46551_", "_46558_",
-  "_46563_", "_46573_", "_46610_", "_46646_", "_46712_", "_46815_", "_46931_", "_47018_",
-  "_47024_", "_47038_", "_47103_", "_47123_", "_47154_", "_47163_", "_47192_", "_47196_",
-  "_47212_", "_47221_", "_47254_", "_47270_", "_47280_", "_47300_", "_47329_", "_47341_",
-  "_47360_", "_47391_", "_47397_", "_47435_", "_47451_", "_47487_", "_47488_", "_47645_",
-  "_47730_", "_47784_", "_47903_", "_47919_", "_47927_", "_47931_", "_47939_", "_47943_",
-  "_47947_", "_47954_", "_47993_", "_47997_", "_48010_", "_48012_", "_48024_", "_48071_",
-  "_48093_", "_48174_", "_48179_", "_48244_", "_48256_", "_48266_", "_48269_", "_48332_",
-  "_48338_", "_48362_", "_48392_", "_48394_", "_48395_", "_48402_", "_48403_", "_48421_",
-  "_48437_", "_48459_", "_48549_", "_48994_", "_49005_", "_49085_", "_49829_", "_49873_",
-  "_49876_", "_49878_", "_49879_", "_49984_", "_49998_", "_50009_", "_50127_", "_50133_",
-  "_50162_", "_50210_", "_50272_", "_50328_", "_50420_", "_50457_", "_50475_", "_50545_",
-  "_50556_", "_50736_", "_50763_", "_50765_", "_50793_", "_50800_", "_50809_", "_50870_",
-  "_50890_", "_50909_", "_50952_", "_50964_", "_50981_", "_51018_", "_51043_", "_51123_",
-  "_51174_", "_51176_", "_51183_", "_51184_", "_51221_", "_51224_", "_51251_", "_51253_",
-  "_51258_", "_51271_", "_51272_", "_51310_", "_51349_", "_51381_", "_51389_", "_51438_",
-  "_51441_", "_51482_", "_51483_", "_51484_", "_51486_", "_51487_", "_51494_", "_51499_",
-  "_51566_", "_51592_", "_51594_", "_51598_", "_51636_", "_51677_", "_51683_", "_51685_",
-  "_51741_", "_51775_", "_51785_", "_52030_", "_52033_", "_52036_", "_52039_", "_52041_",
-  "_52087_", "_52095_", "_52099_", "_52126_", "_52130_", "_52133_", "_52142_", "_52162_",
-  "_52165_", "_52166_", "_52204_", "_52206_", "_52224_", "_52256_", "_52278_", "_52290_",
-  "_52343_", "_52347_", "_52349_", "_52375_", "_52384_", "_52386_", "_52398_", "_52400_",
-  "_52445_", "_52474_", "_52560_", "_52582_", "_52583_", "_52586_", "_52593_", "_52633_",
-  "_52673_", "_52677_", "_52681_", "_52685_", "_52689_", "_52693_", "_52697_", "_52701_",
-  "_52705_", "_52709_", "_52713_", "_52717_", "_52721_", "_52725_", "_52733_", "_52737_",
-  "_52741_", "_52753_", "_52769_", "_52773_", "_52781_", "_52785_", "_52789_", "_52793_",
-  "_52801_", "_52805_", "_52809_", "_52813_", "_52817_", "_52821_", "_52825_", "_52837_",
-  "_52841_", "_52845_", "_52853_", "_52857_", "_52861_", "_52869_", "_52881_", "_52885_",
-  "_52889_", "_52893_", "_52901_", "_52905_", "_52913_", "_52917_", "_52921_", "_52925_",
-  "_52929_", "_52933_", "_52937_", "_52941_", "_52945_", "_52949_", "_52953_", "_52995_",
-  "_53142_", "_53150_", "_53157_", "_53169_", "_53171_", "_53230_", "_53343_", "_53382_",
-  "_53402_", "_53524_", "_53531_", "_53560_", "_53611_", "_53622_", "_53673_", "_53800_",
-  "_53802_", "_53812_", "_53817_", "_53821_", "_53840_", "_53935_", "_53943_", "_54055_",
-  "_54063_", "_54403_", "_54449_", "_54450_", "_54457_", "_54458_", "_54503_", "_54508_",
-  "_54518_", "_54623_", "_54734_", "_54802_", "_54811_", "_54813_", "_54901_", "_54925_",
-  "_54984_", "_55033_", "_55043_", "_55045_", "_55062_", "_55094_", "_55203_", "_55216_",
-  "_55228_", "_55300_", "_55301_", "_55307_", "_55331_", "_55572_", "_55620_", "_55626_",
-  "_55644_", "_55646_", "_55700_", "_55704_", "_55709_", "_55787_", "_55794_", "_55860_",
-  "_55927_", "_55961_", "_56045_", "_56071_", "_56087_", "_56115_", "_56272_", "_56286_",
-  "_56336_", "_56350_", "_56417_", "_56426_", "_56445_", "_56592_", "_56622_", "_56638_",
-  "_56678_", "_56683_", "_56730_", "_56796_", "_56805_", "_56813_", "_56931_", "_57027_",
-  "_57074_", "_57086_", "_57092_", "_57137_", "_57212_", "_57222_", "_57244_", "_57253_",
-  "_57259_", "_57267_", "_57278_", "_57352_", "_57418_", "_57504_", "_57512_", "_57513_",
-  "_57572_", "_57575_", "_57577_", "_57602_", "_57616_", "_57683_", "_57745_", "_57754_",
-  "_57769_", "_57829_", "_57854_", "_57872_", "_57890_", "_57913_", "_57932_", "_57951_",
-  "_57980_", "_57999_", "_58064_", "_58065_", "_58115_", "_58163_", "_58164_", "_58185_",
-  "_58193_", "_58199_", "_58204_", "_58207_", "_58245_", "_58294_", "_58419_", "_58425_",
-  "_58437_", "_58487_", "_58529_", "_58537_", "_58550_", "_58586_", "_58678_", "_58698_",
-  "_58729_", "_58748_", "_58785_", "_58804_", "_58813_", "_58833_", "_58877_", "_58886_",
-  "_58890_", "_58910_", "_58915_", "_58939_", "_59011_", "_59023_", "_59044_", "_59067_",
-  "_59092_", "_59106_", "_59148_", "_59167_", "_59174_", "_59309_", "_59310_", "_59371_",
-  "_59372_", "_59445_", "_59449_", "_59461_", "_59469_", "_59477_", "_59547_", "_59586_",
-  "_59635_", "_59693_", "_59857_", "_59863_", "_59864_", "_59921_", "_59983_", "_60113_",
-  "_60189_", "_60320_", "_60330_", "_60455_", "_60460_", "_60472_", "_60475_", "_60477_",
-  "_60484_", "_60503_", "_60508_", "_60519_", "_60549_", "_60551_", "_60559_", "_60563_",
-  "_60567_", "_60576_", "_60580_", "_60611_", "_60692_", "_60693_", "_60706_", "_60851_",
-  "_61065_", "_61181_", "_61344_", "_61547_", "_61605_", "_61644_", "_61650_", "_61652_",
-  "_61781_", "_61786_", "_61869_", "_61942_", "_61947_", "_61952_", "_61962_", "_61974_",
-  "_62062_", "_62130_", "_62134_", "_62429_", "_62430_", "_62558_", "_62586_", "_62601_",
-  "_62636_", "_62670_", "_62779_", "_62874_", "_62876_", "_62877_", "_63083_", "_63244_",
-  "_63355_", "_63643_", "_63679_", "_63700_", "_63720_", "_63729_", "_63740_", "_63763_",
-  "_63767_", "_63804_", "_63807_", "_63823_", "_63836_", "_63887_", "_63915_", "_64084_",
-  "_64141_", "_64221_", "_64299_", "_64304_", "_64428_", "_64507_", "_64546_", "_64549_",
-  "_64581_", "_64585_", "_64606_", "_64612_", "_64623_", "_64672_", "_64726_", "_64733_",
-  "_64815_", "_64819_", "_64873_", "_64925_", "_64932_", "_64939_", "_64964_", "_65020_",
-  "_65072_", "_65093_", "_65118_", "_65121_", "_65150_", "_65156_", "_65181_", "_65202_",
-  "_65207_", "_65245_", "_65257_", "_65276_", "_65508_", "_65531_", "_65536_", "_65635_",
-  "_65638_", "_65650_", "_65686_", "_65724_", "_65745_", "_65804_", "_65960_", "_66111_",
-  "_66117_", "_66119_", "_66141_", "_66147_", "_66172_", "_66241_", "_66278_", "_66350_",
-  "_66512_", "_66546_", "_66588_", "_66596_", "_66776_", "_66827_", "_66897_", "_66957_",
-  "_66959_", "_66981_", "_66989_", "_67008_", "_67046_", "_67099_", "_67151_", "_67175_",
-  "_67208_", "_67257_", "_67281_", "_67320_", "_67360_", "_67367_", "_67392_", "_67399_",
-  "_67424_", "_67490_", "_67497_", "_67510_", "_67519_", "_67523_", "_67553_", "_67593_",
-  "_67640_", "_67673_", "_67675_", "_67676_", "_67716_", "_67718_", "_67830_", "_67870_",
-  "_67907_", "_67930_", "_67948_", "_68032_", "_68200_", "_68201_", "_68253_", "_68254_",
-  "_68263_", "_68271_", "_68275_", "_68292_", "_68339_", "_68371_", "_68536_", "_68573_",
-  "_68717_", "_68720_", "_68721_", "_68746_", "_68754_", "_68801_", "_68807_", "_68906_",
-  "_68925_", "_68926_", "_68954_", "_68991_", "_68992_", "_69047_", "_69057_", "_69062_",
-  "_69074_", "_69083_", "_69113_", "_69116_", "_69150_", "_69262_", "_69285_", "_69288_",
-  "_69401_", "_69465_", "_69517_", "_69522_", "_69526_", "_69541_", "_69542_", "_69599_",
-  "_69617_", "_69621_", "_69853_", "_69890_", "_69908_", "_69925_", "_69930_", "_69942_",
-  "_69994_", "_70008_", "_70011_", "_70016_", "_70017_", "_70159_", "_70237_", "_70244_",
-  "_70304_", "_70329_", "_70360_", "_70380_", "_70412_", "_70463_", "_70471_", "_70537_",
-  "_70579_", "_70588_", "_70741_", "_70769_", "_70775_", "_70778_", "_70786_", "_70806_",
-  "_70815_", "_70860_", "_70902_", "_70917_", "_70918_", "_70921_", "_70967_", "_70985_",
-  "_71019_", "_71029_", "_71057_", "_71058_", "_71059_", "_71101_", "_71114_", "_71158_",
-  "_71185_", "_71210_", "_71213_", "_71296_", "_71333_", "_71334_", "_71343_", "_71362_",
-  "_71507_", "_71651_", "_71681_", "_71709_", "_71745_", "_71763_", "_71837_", "_71849_",
-  "_71938_", "_71945_", "_71953_", "_71955_", "_71960_", "_71974_", "_71983_", "_71984_",
-  "_72007_", "_72016_", "_72103_", "_72124_", "_72165_", "_72189_", "_72190_", "_72234_",
-  "_72254_", "_72328_", "_72340_", "_72341_", "_72421_", "_72482_", "_72493_", "_72525_",
-  "_72593_", "_72696_", "_72904_", "_72982_", "_73072_", "_73073_", "_73084_", "_73124_",
-  "_73153_", "_73272_", "_73411_", "_73452_", "_73453_", "_73493_", "_73553_", "_73576_",
-  "_73590_", "_73629_", "_73650_", "_73773_", "_73792_", "_73817_", "_73824_", "_73868_",
-  "_73894_", "_73896_", "_73946_", "_73956_", "_73960_", "place21447", "place21455", "place21960",
+  "_36785_", "_36844_", "_36866_", "_36877_", "_36900_", "_36903_", "_36949_", "_36956_",
+  "_36977_", "_36996_", "_36998_", "_37059_", "_37076_", "_37110_", "_37146_", "_37197_",
+  "_37324_", "_37638_", "_37644_", "_37646_", "_37736_", "_37931_", "_38019_", "_38121_",
+  "_38130_", "_38157_", "_38162_", "_38171_", "_38210_", "_38240_", "_38245_", "_38254_",
+  "_38303_", "_38323_", "_38347_", "_38353_", "_38368_", "_38372_", "_38435_", "_38442_",
+  "_38483_", "_38658_", "_38716_", "_38770_", "_38851_", "_38994_", "_39102_", "_39147_",
+  "_39161_", "_39190_", "_39241_", "_39402_", "_39417_", "_39430_", "_39432_", "_39479_",
+  "_39514_", "_39603_", "_39612_", "_39618_", "_39872_", "_40028_", "_40032_", "_40053_",
+  "_40123_", "_40136_", "_40141_", "_40178_", "_40181_", "_40201_", "_40227_", "_40266_",
+  "_40512_", "_40684_", "_40715_", "_40756_", "_40776_", "_40831_", "_40851_", "_40856_",
+  "_40956_", "_40977_", "_40979_", "_41050_", "_41143_", "_41150_", "_41158_", "_41180_",
+  "_41218_", "_41224_", "_41241_", "_41267_", "_41280_", "_41281_", "_41289_", "_41372_",
+  "_41440_", "_41464_", "_41468_", "_41471_", "_41485_", "_41490_", "_41608_", "_41723_",
+  "_41801_", "_41883_", "_41937_", "_41967_", "_42088_", "_42101_", "_42187_", "_42221_",
+  "_42250_", "_42267_", "_42294_", "_42300_", "_42317_", "_42319_", "_42373_", "_42394_",
+  "_42447_", "_42450_", "_42457_", "_42468_", "_42470_", "_42478_", "_42502_", "_42513_",
+  "_42540_", "_42727_", "_42742_", "_42747_", "_42833_", "_42908_", "_42910_", "_42929_",
+  "_42996_", "_43065_", "_43082_", "_43123_", "_43126_", "_43262_", "_43279_", "_43331_",
+  "_43404_", "_43428_", "_43473_", "_43745_", "_43873_", "_43979_", "_44116_", "_44168_",
+  "_44181_", "_44233_", "_44250_", "_44278_", "_44324_", "_44340_", "_44350_", "_44365_",
+  "_44445_", "_44551_", "_44593_", "_44690_", "_44726_", "_44842_", "_44858_", "_44871_",
+  "_44872_", "_45033_", "_45098_", "_45224_", "_45229_", "_45230_", "_45239_", "_45260_",
+  "_45347_", "_45353_", "_45356_", "_45383_", "_45388_", "_45397_", "_45443_", "_45446_",
+  "_45469_", "_45513_", "_45518_", "_45527_", "_45574_", "_45595_", "_45731_", "_45785_",
+  "_45798_", "_45866_", "_45940_", "_46001_", "_46023_", "_46031_", "_46067_", "_46072_",
+  "_46081_", "_46102_", "_46116_", "_46123_", "_46138_", "_46175_", "_46211_", "_46281_",
+  "_46344_", "_46382_", "_46428_", "_46432_", "_46502_", "_46641_", "_46671_", "_46693_",
+  "_46731_", "_46740_", "_46765_", "_46787_", "_46794_", "_46795_", "_46881_", "_46919_",
+  "_46928_", "_46953_", "_47012_", "_47022_", "_47062_", "_47084_", "_47093_", "_47118_",
+  "_47123_", "_47135_", "_47144_", "_47147_", "_47149_", "_47153_", "_47157_", "_47161_",
+  "_47164_", "_47170_", "_47175_", "_47178_", "_47195_", "_47242_", "_47275_", "_47280_",
+  "_47282_", "_47708_", "_47738_", "_47739_", "_47791_", "_47827_", "_47933_", "_47966_",
+  "_47978_", "_48010_", "_48034_", "_48035_", "_48607_", "_49513_", "_49524_", "_49528_",
+  "_49529_", "_49531_", "_49534_", "_49645_", "_49654_", "_49689_", "_49878_", "_49886_",
+  "_49888_", "_49894_", "_49921_", "_49934_", "_50082_", "_50088_", "_50115_", "_50119_",
+  "_50217_", "_50291_", "_50360_", "_50370_", "_50397_", "_50409_", "_50415_", "_50423_",
+  "_50441_", "_50457_", "_50470_", "_50475_", "_50479_", "_50485_", "_50524_", "_50527_",
+  "_50557_", "_50566_", "_50570_", "_50574_", "_50590_", "_50632_", "_50688_", "_50713_",
+  "_50732_", "_50772_", "_50807_", "_50845_", "_50851_", "_50857_", "_50861_", "_50873_",
+  "_50880_", "_50912_", "_50917_", "_50925_", "_50927_", "_50955_", "_50961_", "_50987_",
+  "_51004_", "_51030_", "_51034_", "_51053_", "_51080_", "_51081_", "_51111_", "_51119_",
+  "_51149_", "_51158_", "_51160_", "_51163_", "_51164_", "_51201_", "_51217_", "_51231_",
+  "_51232_", "_51281_", "_51302_", "_51317_", "_51324_", "_51333_", "_51357_", "_51361_",
+  "_51408_", "_51424_", "_51462_", "_51470_", "_51500_", "_51511_", "_51653_", "_51654_",
+  "_51658_", "_51664_", "_51675_", "_51690_", "_51694_", "_51699_", "_51735_", "_51738_",
+  "_51739_", "_51743_", "_51745_", "_51749_", "_51752_", "_51753_", "_51790_", "_51803_",
+  "_51804_", "_51825_", "_51837_", "_51838_", "_51850_", "_51859_", "_51870_", "_51873_",
+  "_51887_", "_51913_", "_51938_", "_51943_", "_51946_", "_52040_", "_52047_", "_52049_",
+  "_52050_", "_52061_", "_52073_", "_52111_", "_52113_", "_52118_", "_52137_", "_52140_",
+  "_52167_", "_52169_", "_52172_", "_52174_", "_52231_", "_52268_", "_52322_", "_52349_",
+  "_52361_", "_52365_", "_52369_", "_52373_", "_52389_", "_52397_", "_52401_", "_52413_",
+  "_52425_", "_52429_", "_52433_", "_52437_", "_52449_", "_52453_", "_52465_", "_52469_",
+  "_52485_", "_52489_", "_52493_", "_52497_", "_52501_", "_52505_", "_52513_", "_52521_",
+  "_52525_", "_52529_", "_52533_", "_52549_", "_52557_", "_52565_", "_52573_", "_52577_",
+  "_52585_", "_52589_", "_52597_", "_52601_", "_52617_", "_52625_", "_52661_", "_52703_",
+  "_52708_", "_52752_", "_52823_", "_52850_", "_52933_", "_52982_", "_53092_", "_53122_",
+  "_53267_", "_53359_", "_53399_", "_53410_", "_53446_", "_53506_", "_53531_", "_53630_",
+  "_53788_", "_53790_", "_53868_", "_54015_", "_54175_", "_54268_", "_54277_", "_54286_",
+  "_54472_", "_54526_", "_54582_", "_54583_", "_54953_", "_54988_", "_55085_", "_55091_",
+  "_55127_", "_55246_", "_55352_", "_55355_", "_55398_", "_55447_", "_55525_", "_55583_",
+  "_55628_", "_55691_", "_55705_", "_55729_", "_55742_", "_55783_", "_55833_", "_55849_",
+  "_55856_", "_55902_", "_55909_", "_55910_", "_55915_", "_55931_", "_55935_", "_55936_",
+  "_55956_", "_55967_", "_55971_", "_56002_", "_56035_", "_56124_", "_56150_", "_56350_",
+  "_56433_", "_56544_", "_56552_", "_56604_", "_56971_", "_57038_", "_57077_", "_57233_",
+  "_57277_", "_57278_", "_57334_", "_57356_", "_57382_", "_57396_", "_57455_", "_57496_",
+  "_57534_", "_57588_", "_57604_", "_57625_", "_57637_", "_57664_", "_57673_", "_57686_",
+  "_57711_", "_57728_", "_57811_", "_57833_", "_57838_", "_57893_", "_57900_", "_57909_",
+  "_57953_", "_57955_", "_57982_", "_57987_", "_58061_", "_58062_", "_58064_", "_58068_",
+  "_58071_", "_58088_", "_58112_", "_58152_", "_58167_", "_58183_", "_58208_", "_58278_",
+  "_58323_", "_58347_", "_58366_", "_58380_", "_58437_", "_58480_", "_58488_", "_58489_",
+  "_58538_", "_58557_", "_58564_", "_58594_", "_58629_", "_58633_", "_58637_", "_58656_",
+  "_58657_", "_58744_", "_58748_", "_58769_", "_58776_", "_58781_", "_58782_", "_58807_",
+  "_58879_", "_58901_", "_58911_", "_58940_", "_58998_", "_59040_", "_59044_", "_59055_",
+  "_59088_", "_59095_", "_59132_", "_59134_", "_59156_", "_59158_", "_59179_", "_59183_",
+  "_59200_", "_59207_", "_59227_", "_59274_", "_59404_", "_59405_", "_59425_", "_59484_",
+  "_59491_", "_59669_", "_59791_", "_59843_", "_59857_", "_59982_", "_60068_", "_60080_",
+  "_60086_", "_60122_", "_60151_", "_60163_", "_60206_", "_60211_", "_60218_", "_60219_",
+  "_60237_", "_60266_", "_60277_", "_60278_", "_60291_", "_60304_", "_60312_", "_60323_",
+  "_60341_", "_60346_", "_60453_", "_60454_", "_60685_", "_60726_", "_61045_", "_61048_",
+  "_61058_", "_61100_", "_61149_", "_61200_", "_61308_", "_61494_", "_61498_", "_61503_",
+  "_61571_", "_61584_", "_61625_", "_61727_", "_61775_", "_61839_", "_61841_", "_61851_",
+  "_61852_", "_61910_", "_61955_", "_61982_", "_62032_", "_62036_", "_62071_", "_62328_",
+  "_62332_", "_62587_", "_62706_", "_62938_", "_62969_", "_62996_", "_62997_", "_63020_",
+  "_63302_", "_63338_", "_63342_", "_63348_", "_63358_", "_63422_", "_63478_", "_63526_",
+  "_63697_", "_63783_", "_63855_", "_63971_", "_63986_", "_64028_", "_64135_", "_64154_",
+  "_64182_", "_64190_", "_64198_", "_64218_", "_64237_", "_64332_", "_64351_", "_64382_",
+  "_64475_", "_64623_", "_64704_", "_64760_", "_64768_", "_64839_", "_64911_", "_64924_",
+  "_65065_", "_65195_", "_65206_", "_65225_", "_65242_", "_65292_", "_65357_", "_65367_",
+  "_65523_", "_65565_", "_65570_", "_65610_", "_65613_", "_65687_", "_65700_", "_65703_",
+  "_65715_", "_66033_", "_66086_", "_66107_", "_66185_", "_66234_", "_66330_", "_66344_",
+  "_66346_", "_66460_", "_66490_", "_66492_", "_66525_", "_66595_", "_66649_", "_66665_",
+  "_66670_", "_66680_", "_66751_", "_66829_", "_66842_", "_66865_", "_66889_", "_66946_",
+  "_66967_", "_67012_", "_67031_", "_67036_", "_67118_", "_67173_", "_67185_", "_67188_",
+  "_67210_", "_67224_", "_67247_", "_67268_", "_67293_", "_67324_", "_67350_", "_67392_",
+  "_67402_", "_67404_", "_67455_", "_67471_", "_67536_", "_67565_", "_67631_", "_67733_",
+  "_67883_", "_67953_", "_67988_", "_67991_", "_68062_", "_68067_", "_68089_", "_68123_",
+  "_68154_", "_68162_", "_68172_", "_68195_", "_68202_", "_68205_", "_68206_", "_68220_",
+  "_68228_", "_68372_", "_68377_", "_68505_", "_68556_", "_68599_", "_68600_", "_68613_",
+  "_68639_", "_68672_", "_68718_", "_68721_", "_68935_", "_68936_", "_69044_", "_69083_",
+  "_69103_", "_69118_", "_69143_", "_69144_", "_69275_", "_69349_", "_69431_", "_69448_",
+  "_69458_", "_69464_", "_69469_", "_69471_", "_69510_", "_69590_", "_69648_", "_69651_",
+  "_69677_", "_69679_", "_69680_", "_69687_", "_69821_", "_69861_", "_69868_", "_69925_",
+  "_69926_", "_70003_", "_70027_", "_70030_", "_70047_", "_70104_", "_70225_", "_70293_",
+  "_70348_", "_70356_", "_70404_", "_70405_", "_70423_", "_70456_", "_70473_", "_70493_",
+  "_70569_", "_70570_", "_70629_", "_70720_", "_70771_", "_70831_", "_70847_", "_70864_",
+  "_70874_", "_70875_", "_70896_", "_70981_", "_71001_", "_71026_", "_71027_", "_71030_",
+  "_71031_", "_71045_", "_71214_", "_71287_", "_71306_", "_71456_", "_71537_", "_71540_",
+  "_71542_", "_71600_", "_71638_", "_71739_", "_71780_", "_71928_", "_71942_", "_72032_",
+  "_72148_", "_72160_", "_72161_", "_72266_", "_72366_", "_72388_", "_72404_", "_72405_",
+  "_72415_", "_72511_", "_72527_", "_72557_", "_72624_", "_72735_", "_72827_", "_72832_",
+  "_72838_", "_72852_", "_72867_", "_72925_", "_72977_", "_72988_", "_73033_", "_73039_",
+  "_73061_", "_73068_", "_73092_", "_73216_", "_73231_", "_73339_", "_73437_", "_73475_",
+  "_73561_", "_73562_", "_73633_", "_73688_", "_73695_", "_73783_", "_73822_", "_73834_",
+  "fanout26086", "place20482", "place20483", "place21580", "place21979", "place22072", "place22073", "wire27838",
 ]
 
 [[mode]]
