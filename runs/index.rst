@@ -211,6 +211,66 @@ purpose.
      - 0
      - 1,063,510
      - 58,291
+   * - release-b, whole sign-off run from a clean checkout, release kit
+     - 3463e29
+     - routed, ECO, extracted
+     - +0.217
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1,059,437
+     - 58,491
+   * - release-b-eco, kit-update ECO of release-b and its sign-off, updated kit
+     - 3463e29
+     - kit-update ECO, extracted with the raised rules
+     - +0.137
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 1,066,869
+     - 58,508
+   * - eco-dontouch (repair_design on the SRAM output nets alone, on release-b's routed database)
+     - 3463e29 with a trial timing ECO
+     - timing ECO, extracted
+     - +0.204
+     - 0
+     - +0.032
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+   * - eco-sram (a buffer at each heavily loaded SRAM output, on release-b's routed database)
+     - cb0ad93
+     - timing ECO, extracted
+     - +0.110
+     - 0
+     - +0.066
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+   * - release-c, whole sign-off run from a clean checkout, release kit (SIGNOFF PASS; ``--release`` PASS)
+     - cb0ad93
+     - routed, ECO, extracted
+     - +0.110
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 1,059,806
+     - 58,514
+   * - release-c-eco, kit-update ECO of release-c at a 0.3 ns setup margin, and its sign-off, updated kit
+     - 31451a0
+     - kit-update ECO, extracted with the raised rules
+     - +0.105
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 1,067,441
+     - 58,564
 
 Records
 -------
@@ -229,3 +289,6 @@ Records
 * `2026-12-26-release.rst <2026-12-26-release.rst>`_: ``make signoff`` from a
   clean checkout for both kits, the kit-update ECO and its instance counts,
   and the checks that still fail.
+* `2026-12-26-release-bc.rst <2026-12-26-release-bc.rst>`_: why the rtl
+  check failed and the synthesis change, outlying clock sinks and port
+  registers, the SRAM output loads, and runs release-b and release-c.

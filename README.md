@@ -11,65 +11,69 @@ continuously (`CONTROL.SEAM_RIGHT`). The block is implemented on IHP SG13G2 at
 that bans three cells and raises wire capacitance by 12%, as an ECO on the
 routed database.
 
-![Layout after the kit-update ECO](runs/2026-12-26-release-eco-finish.png)
+![Layout after the kit-update ECO, run release-c-eco](runs/2026-12-26-release-c-eco-finish.png)
 
 ## Status
 
-Release 1.0 is **not signed off**. `make signoff` ran from a clean checkout
-and an empty build folder at 8 threads (run release-a, started at commit
-5c453a8 and moved to 8fa93dd, a bench fix, while the flow ran) and built both
-sign-offs. The release kit's ended `SIGNOFF FAIL` with 26 checks passed and
-rtl, slack and clocks failing, and the updated kit's ECO sign-off (run
-release-a-eco) ended `SIGNOFF FAIL` with 29 checks passed and rtl and clocks
-failing. `signoff run --release` was therefore not run.
-The misses are listed in `signoff/pending` and below, each with its figure.
-DRC, LVS, equivalence, gate-level simulation, the bench, coverage, mutants,
-IR drop, electrical limits, the frozen outline, pins and macros of the ECO,
-and setup at every corner pass. The run record
-`runs/2026-12-26-release.rst` gives the details.
-
-Run second-pass-d (commit 5bc63f1) had signed off the design before the seam
-rule, with `SIGNOFF PASS`. The seam rule added a second horizontal ramp, 27%
-more cell area in the fixed outline, and it is that netlist that fails the
-checks below.
+Release 1.0 is signed off on the release kit and **not yet on the updated
+kit**. `make signoff THREADS=8` ran from a clean checkout and an empty build
+folder (run release-c, commit cb0ad93). The release kit's sign-off ended
+`SIGNOFF PASS` with 29 checks passed, and `signoff run --release` on it
+ended `SIGNOFF PASS` with 30 checks passed (the record check included). Its
+kit-update half found the ECO 0.112 ns short of setup at the slow corner on
+the updated kit, and was run again with a larger setup margin in the ECO
+(commit 31451a0, which changes only `eco/settings.tcl`): the ECO's sign-off
+(run release-c-eco) then ended `SIGNOFF FAIL` with 30 checks passed and
+electrical failing on two SRAM address pins (1.07 ns of slew against 0.595
+at the slow corner), behind a weak buffer that the ECO's own long-wire
+repair added. That row is in `signoff/pending`, so `signoff run --release`
+on the ECO configuration was not run. The project's own checks passed on
+both databases. The run record `runs/2026-12-26-release-bc.rst` gives the
+details.
 
 ## Targets and results
 
 The block is one level, so its own timing is its flat timing. Figures are
-from sign-off's report of run release-a (release kit) and release-a-eco (the
-kit-update ECO of the same database, updated kit), both at commit 8fa93dd.
+from sign-off's report of run release-c (release kit, commit cb0ad93) and
+release-c-eco (the kit-update ECO of the same database on the updated kit,
+commit 31451a0).
 
 | target | limit | release kit | updated kit (ECO) |
 |---|---|---|---|
-| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.117 ns setup | +0.051 ns setup |
-| hold, every corner and mode | 0.05 ns uncertainty | -0.0006 ns at fast, 2 endpoints (open) | +0.007 ns (shift mode, fast corner) |
-| port registers near the mean clock arrival | 0.5 ns | 0.679 ns, 89 of 215 over (open) | 0.682 ns (open) |
-| clock slew | 150 ps at typical | 266 ps on 2 pins (open) | 306 ps on 2 pins (open) |
-| netlist against RTL (`rtl`) | every register and output matched | 155 registers, 4 outputs, 4 SRAM pins unmatched (open) | as release kit (open) |
+| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.110 ns setup | +0.105 ns setup |
+| hold, every corner and mode | 0.05 ns uncertainty | +0.066 ns (fast corner) | +0.025 ns (fast corner) |
+| port registers near the mean clock arrival | 0.5 ns | 0.207 ns | 0.196 ns |
+| clock slew | 150 ps at typical | 36 ps | 38 ps |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits, fanout 8 | met; worst SRAM output load 40.7 fF of 64 | slew 1.07 ns of 0.595 on 2 SRAM address pins (open) |
+| netlist against RTL (`rtl`) | every register and output matched | 7,728 registers, all outputs and SRAM inputs matched | all matched |
 | throughput | at least 236 Mpixel/s | 236.13 Mpixel/s (bench `workload`) | same RTL |
 | latency | at most 4 lines + 40 clocks, fixed | 4 lines + 40 clocks, spread 0 | same RTL |
-| size | about 30,000 cells (locked limit 60,000) | 45,016 logic cells synthesized, 58,259 placed | 58,291 placed |
+| size | about 30,000 cells (locked limit 60,000) | 44,922 logic cells synthesized, 58,514 placed | 58,564 placed |
 | outline | die at most 4,245,000 um2 | 2,523.36 x 1,682.10 um (4,244,544 um2), placed at 58.7% | unchanged (frozen check) |
 | layers | signals Metal2 to Metal5, supplies on TopMetal1, nothing on TopMetal2 | met | met |
-| static IR drop | 3% per rail | 0.27% | 0.29% |
-| power | none set | 127.0 mW at typical on `workload` | 128.2 mW |
+| static IR drop | 3% per rail | 0.19% | 0.20% |
+| power | none set | 127.4 mW at typical on `workload` | 128.6 mW |
 | DRC and LVS | clean | 0 DRC, LVS clean | 0 DRC, LVS clean |
-| banned cells | none after the kit update | not applicable | 0 left; 1,636 instances changed (1,598 replaced, 6 resized, 31 added, 1 diode), 928 start cells moved, 4,025 nets rerouted |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL` | `SIGNOFF FAIL` |
+| banned cells | none after the kit update | not applicable | 0 left; 1,586 instances changed (1,522 replaced, 14 resized, 14 added, 36 antenna diodes), 912 start cells moved, 4,210 nets rerouted (sign-off's count) |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF FAIL` |
+
+Skew on `clk` is 1.70 ns at the slow corner and 0.82 ns at the fast corner
+by the project's clock report (run release-c); sign-off sets no bound on it.
 
 Open points:
 
-* `rtl`: the final netlist does not match the RTL on 155 registers, four
-  `apb_prdata` outputs and the vertical state SRAMs' write enables, since the
-  seam logic was synthesized. The registers it names are present in both
-  netlists under their RTL names, and equivalence with the synthesized
-  netlist and the bench on both netlists pass. The cause is not found.
-* Port register skew (0.68 ns) and clock slew on two pins. The larger netlist
-  raised the mean clock arrival, and the port registers stayed early. Skew on
-  `clk` is 1.83 ns at the slow corner. Six variants of the clock tree were
-  tried (record `runs/2026-12-26-closure.rst`), and none kept the setup
-  margin that the kit update needs.
-* Hold misses by 0.6 ps on two scan-data endpoints with the release kit.
+* The kit-update ECO's sign-off fails electrical on
+  `u_line_buffers.u_lb3_even.u_macro/A_ADDR[6]` and `u_lb2_even`'s (1.07 ns
+  of slew at the slow corner, limit 0.595): the ECO's `repair_design` put a
+  `sg13g2_buf_2` beside the driver of that 913 um net, reading the new net as
+  short. The ECO now leaves that long-wire repair out (the flow repaired
+  the block's long wires before the ECO); the kit-update half has not been
+  run again with that change.
+* The clock tree's skew aim of 0.4 ns at the slow corner is not met (1.70 ns
+  on release-c). The registers on port paths are within 0.21 ns of the mean
+  and the line buffer SRAMs' capture flops arrive 0.37 ns before to 0.51 ns
+  after their SRAM (the vertical state SRAMs' within 0.09 and 0.12 ns). Clock routing in the macro channels, which the
+  tree builder does not see, limits it (record `runs/2026-12-26-closure.rst`).
 * One seam case still steps: over a vertical band, a run whose end comes into
   view at the right strip's first column steps by half the vertical offset
   (design review V1, an expected failure in `model/test_strips.py`).
@@ -80,27 +84,34 @@ Open points:
   use, and the third still sets bit 4 after exactly 16 clocks (all 18
   reachable states were compared).
 * `scan_en` is held by case analysis in both sign-off modes, so sign-off does
-  not time its tree. `scripts/scan_enable_timing.tcl` stands in: +16.72 ns
-  of setup at the slow corner and +0.214 ns of hold at the fast corner on run
-  release-a.
+  not time its tree. `scripts/scan_enable_timing.tcl` stands in: +16.36 ns
+  of setup at the slow corner and +0.267 ns of hold at the fast corner on run
+  release-c.
 * Sign-off did not check metal density, and the GDS has no metal fill (see
   the integration notes).
+* The timing ECO stage of the flow prints `nets to route again 0`: the nets
+  that it changed had already lost their wires, and the line counts only
+  nets with wires, so it does not report how many nets were routed again.
+  DRC and LVS pass on its output.
+* The seam bench (`tb/diver_dbn_seam_tb.sv`) is an extra bench: sign-off
+  runs it, but it does not count at a release.
 
 ## Hand-off views
 
-`make handoff` writes the views of the ECO database of run release-a-eco into
+`make handoff` writes the views of the ECO database of run release-c-eco into
 `build/handoff/`, and `handoff/` holds the committed text views, which the
-ECO's sign-off compares with a fresh build (`rebuilt`). The large views of that
-run:
+ECO's sign-off compares with a fresh build (`rebuilt`). They are the views of
+a database whose sign-off still fails electrical (Status). The large views of
+that run:
 
 | file | bytes | SHA-256 |
 |---|---|---|
-| `diver_dbn.gds` | 74,501,134 | `cd4d34406a70fcbf0e967153309a2aeea61be9e5829ffc6cf1244021ab39a3ec` |
-| `diver_dbn.v` | 12,439,383 | `027168dd44a2a9f566afc11dd6cfda9e5d0e3aa96ffde1be7d5c4dcdfb137e08` |
-| `diver_dbn_pg.v` | 17,360,489 | `5d39c744e0d1d1802dfea862874251ae95a17eaa6f450cd304672cc16a421fe6` |
-| `diver_dbn_slow_1p08V_125C.spef` | 63,318,080 | `1c65fda5a9b78eb986a8827bcb23df022d69b36fddde06b4a7a3fe4e609854ed` |
-| `diver_dbn_typ_1p20V_25C.spef` | 63,340,799 | `3d5b93753aa78a37e38b60b2c15993b8f55e463d2828218720841105f5705ee0` |
-| `diver_dbn_fast_1p32V_m40C.spef` | 63,370,389 | `e201851da91788ff0db8bcf3ad9a136d4742dd404350bb5c6b427fbf95b2da87` |
+| `diver_dbn.gds` | 74,065,014 | `82e9c4c9ef1b6c8eb038c4500dcfdfae73e2398a5274e0afd9e2bededc71c9d8` |
+| `diver_dbn.v` | 12,451,424 | `862a0e5290340cb98843ab7686d797eb1b553cab383bb7134ca5fcbd5a449d9c` |
+| `diver_dbn_pg.v` | 17,375,392 | `ebf91ada2872840f157abcc0a924b72af9f12e85ec4a8b1255e5380aa5fa0c2c` |
+| `diver_dbn_slow_1p08V_125C.spef` | 62,839,120 | `f9313e8c4300f94d1f865a68f368c30812670643573cb1fd967bafb6efd61002` |
+| `diver_dbn_typ_1p20V_25C.spef` | 62,861,765 | `a5412476a71c0239522de9d490996721225b375732a6d79d97f61f5c9b401247` |
+| `diver_dbn_fast_1p32V_m40C.spef` | 62,890,306 | `4f1c84b095064e62b049d38379df46cc6a894d19be138ea294932279ceb36e03` |
 
 The SPEF files carry the date of their extraction, so their checksums change
 with every run.
