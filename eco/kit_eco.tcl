@@ -149,8 +149,12 @@ puts "buffered $mended nets over a slew or capacitance limit"
 
 # The resizer has no wire estimate for the cells that it adds (EST-0027),
 # so new nets count as short until they are extracted after routing.
+# Its long-wire repair put a sg13g2_buf_2 beside the driver of a 913 um
+# net to two SRAM address pins in run release-c, reading the new net as
+# short, and sign-off read 1.07 ns of slew there. The routed database's long
+# wires were repaired by the flow, so that repair is left out here.
 step "repair"
-repair_design
+repair_design -max_wire_length $kit_max_wire_length
 record_new slew
 repair_timing -setup -setup_margin $kit_setup_margin -skip_last_gasp
 record_new setup
