@@ -149,13 +149,13 @@ puts "buffered $mended nets over a slew or capacitance limit"
 
 # The resizer has no wire estimate for the cells that it adds (EST-0027),
 # so new nets count as short until they are extracted after routing.
-# Its long-wire repair put a sg13g2_buf_2 beside the driver of a 913 um
-# net to two SRAM address pins in run release-c, reading the new net as
-# short, and sign-off read 1.07 ns of slew there. The routed database's long
-# wires were repaired by the flow, so that repair is left out here.
+# repair_design is left out here: on a routed database it sizes its fixes
+# on wire-load estimates (EST-0027), and in run release-c it put a
+# sg13g2_buf_2 beside the sg13g2_buf_8 that drives a 913 um net to two SRAM
+# address pins, where sign-off then read 1.07 ns of slew. Leaving out only
+# its long-wire repair gave the same buffer. The stage's own buffers above
+# mend the slew and capacitance misses.
 step "repair"
-repair_design -max_wire_length $kit_max_wire_length
-record_new slew
 repair_timing -setup -setup_margin $kit_setup_margin -skip_last_gasp
 record_new setup
 repair_timing -hold -hold_margin $kit_hold_margin

@@ -14,6 +14,3 @@ set kit_replacements {
 # margin covers that gap.
 set kit_setup_margin 0.3
 set kit_hold_margin 0.05
-# Wire length (um) above which the ECO's repair_design would split a net:
-# beyond any net of the block, so that only slew and capacitance are repaired.
-set kit_max_wire_length 100000
