@@ -181,10 +181,17 @@ that driver, reading the new net as short (EST-0027), and the weak buffer
 then drove the whole wire. The own checks passed on the ECO database (scan
 shift, reset X, TopMetal2, instance report).
 
-The ECO now leaves ``repair_design``'s long-wire repair out
-(``-max_wire_length`` beyond any net of the block); slew and capacitance are
-still repaired, by the stage's own buffers at the pins and by
-``repair_design``. KITTEST
+A first change left only ``repair_design``'s long-wire repair out
+(``-max_wire_length`` beyond any net of the block). Run by hand on
+release-c's database into a scratch folder at 4 threads, with the kit
+update of run release-c, it gave the same ``sg13g2_buf_2``: sign-off's
+electrical, slack and clocks on that database read the same 1.069 ns on the
+two pins, and setup +0.105 and hold +0.025 ns. ``repair_design`` had been
+mending slew there on a wire-load estimate for the new net (EST-0027), not
+splitting a long wire. The ECO now leaves ``repair_design`` out (commit
+afda036) and keeps its own buffers at the pins of each net over a slew or
+capacitance limit, which mended the 12 nets over a limit at the start in
+both runs. The kit-update half has not been run with that change.
 
 Figures
 -------

@@ -25,8 +25,8 @@ the updated kit, and was run again with a larger setup margin in the ECO
 (commit 31451a0, which changes only `eco/settings.tcl`): the ECO's sign-off
 (run release-c-eco) then ended `SIGNOFF FAIL` with 30 checks passed and
 electrical failing on two SRAM address pins (1.07 ns of slew against 0.595
-at the slow corner), behind a weak buffer that the ECO's own long-wire
-repair added. That row is in `signoff/pending`, so `signoff run --release`
+at the slow corner), behind a weak buffer that the ECO's own slew repair
+added. That row is in `signoff/pending`, so `signoff run --release`
 on the ECO configuration was not run. The project's own checks passed on
 both databases. The run record `runs/2026-12-26-release-bc.rst` gives the
 details.
@@ -66,9 +66,11 @@ Open points:
   `u_line_buffers.u_lb3_even.u_macro/A_ADDR[6]` and `u_lb2_even`'s (1.07 ns
   of slew at the slow corner, limit 0.595): the ECO's `repair_design` put a
   `sg13g2_buf_2` beside the driver of that 913 um net, reading the new net as
-  short. The ECO now leaves that long-wire repair out (the flow repaired
-  the block's long wires before the ECO); the kit-update half has not been
-  run again with that change.
+  short (a wire-load estimate, EST-0027). Leaving out only its long-wire
+  repair gave the same buffer in a trial on release-c's database, so the
+  ECO now leaves `repair_design` out and keeps its own buffers at the pins
+  of each net over a slew or capacitance limit. The kit-update half has not
+  been run again with that change.
 * The clock tree's skew aim of 0.4 ns at the slow corner is not met (1.70 ns
   on release-c). The registers on port paths are within 0.21 ns of the mean
   and the line buffer SRAMs' capture flops arrive 0.37 ns before to 0.51 ns
