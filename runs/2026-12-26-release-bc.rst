@@ -184,14 +184,19 @@ shift, reset X, TopMetal2, instance report).
 A first change left only ``repair_design``'s long-wire repair out
 (``-max_wire_length`` beyond any net of the block). Run by hand on
 release-c's database into a scratch folder at 4 threads, with the kit
-update of run release-c, it gave the same ``sg13g2_buf_2``: sign-off's
+update of run release-c (trial eco-kit-c1), it gave the same ``sg13g2_buf_2``: sign-off's
 electrical, slack and clocks on that database read the same 1.069 ns on the
 two pins, and setup +0.105 and hold +0.025 ns. ``repair_design`` had been
 mending slew there on a wire-load estimate for the new net (EST-0027), not
 splitting a long wire. The ECO now leaves ``repair_design`` out (commit
 afda036) and keeps its own buffers at the pins of each net over a slew or
 capacitance limit, which mended the 12 nets over a limit at the start in
-both runs. The kit-update half has not been run with that change.
+both runs. A trial of that stage on release-c's database, run the same way
+(trial eco-kit-c2), added 12 ``sg13g2_buf_4`` for slew and 32 antenna
+diodes, and sign-off's electrical and slack passed on it: setup +0.251 ns at
+slow, hold +0.027 ns at fast, 0 slew or capacitance misses. Only those two
+checks were run on it. The kit-update half of ``make signoff`` has not been
+run with that change, so there is no ECO sign-off of it yet.
 
 Figures
 -------

@@ -271,6 +271,26 @@ purpose.
      - 0
      - 1,067,441
      - 58,564
+   * - eco-kit-c1 (kit-update ECO with only repair_design's long-wire repair left out, on release-c's database; electrical, slack and clocks of its sign-off)
+     - 83569f3
+     - kit-update ECO, extracted with the raised rules
+     - +0.105
+     - 0
+     - +0.025
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+   * - eco-kit-c2 (kit-update ECO without repair_design, on release-c's database; electrical and slack of its sign-off)
+     - afda036
+     - kit-update ECO, extracted with the raised rules
+     - +0.251
+     - 0
+     - +0.027
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
 
 Records
 -------

@@ -69,8 +69,10 @@ Open points:
   short (a wire-load estimate, EST-0027). Leaving out only its long-wire
   repair gave the same buffer in a trial on release-c's database, so the
   ECO now leaves `repair_design` out and keeps its own buffers at the pins
-  of each net over a slew or capacitance limit. The kit-update half has not
-  been run again with that change.
+  of each net over a slew or capacitance limit. A trial of that ECO on
+  release-c's database passed sign-off's electrical and slack checks (setup
+  +0.251 ns, hold +0.027 ns; the other checks were not run on it). The
+  kit-update half of `make signoff` has not been run again with it.
 * The clock tree's skew aim of 0.4 ns at the slow corner is not met (1.70 ns
   on release-c). The registers on port paths are within 0.21 ns of the mean
   and the line buffer SRAMs' capture flops arrive 0.37 ns before to 0.51 ns
