@@ -20,16 +20,16 @@ diver_dbn_eco,bench_cycles,21538
 diver_dbn_eco,bench_latency_clocks,40
 diver_dbn_eco,bench_latency_spread_clocks,0
 diver_dbn_eco,bench_throughput_mpix_s,236.13
-diver_dbn_eco,cell_area_um2,1.06744e+06
+diver_dbn_eco,cell_area_um2,1.06736e+06
 diver_dbn_eco,core_area_um2,4.14908e+06
 diver_dbn_eco,die_area_um2,4.24454e+06
 diver_dbn_eco,excepted_endpoints,590
 diver_dbn_eco,exceptions,13
-diver_dbn_eco,hold_slack_ns,0.024797
+diver_dbn_eco,hold_slack_ns,0.026662
 diver_dbn_eco,max_delays_ns,8.47
 diver_dbn_eco,period_ns,8.47
-diver_dbn_eco,power_mw,128.619
-diver_dbn_eco,setup_slack_ns,0.105342
+diver_dbn_eco,power_mw,128.615
+diver_dbn_eco,setup_slack_ns,0.251151
 diver_dbn_eco,synth_cells,44947
 diver_dbn_eco,timed_endpoints,32616
-diver_dbn_eco,wire_length_um,3.1512e+06
+diver_dbn_eco,wire_length_um,3.15097e+06

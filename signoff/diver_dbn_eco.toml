@@ -153,7 +153,7 @@ except = [
   "_72838_", "_72852_", "_72867_", "_72925_", "_72977_", "_72988_", "_73033_", "_73039_",
   "_73061_", "_73068_", "_73092_", "_73216_", "_73231_", "_73339_", "_73437_", "_73475_",
   "_73561_", "_73562_", "_73633_", "_73688_", "_73695_", "_73783_", "_73822_", "_73834_",
-  "fanout26086", "place20482", "place20483", "place21580", "place21979", "place22072", "place22073", "wire27838",
+  "place20482", "place20483", "wire27838",
 ]
 
 [[mode]]
