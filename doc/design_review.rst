@@ -10,9 +10,9 @@ runs are named by their ``+test=`` argument. Results of the first two reviews
 are those of the whole sign-off run of the first full pass (commit e736b95),
 in which the bench and coverage passed, and of the model tests under pytest at
 the same commit. Results of the seam review, and of S2, are those of run
-release-c (commit cb0ad93), in which the bench, the seam bench, coverage and
-mutants passed, and of the model tests at that commit (70 passed, V1 the one
-expected failure).
+release-d (commit 98c5824, release 1.0), in which the bench, the seam bench,
+coverage and mutants passed, and of the model tests at that commit (70
+passed, V1 the one expected failure).
 
 First review
 ------------

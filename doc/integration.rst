@@ -121,8 +121,9 @@ The block is signed off twice, on the kit as released and on the updated kit.
 The kit update bans ``sg13g2_nand2b_1``, ``sg13g2_nor2b_1`` and
 ``sg13g2_dlygate4sd1_1`` and raises wire capacitance on Metal1 to Metal5 by
 12%, and the block takes it by an ECO that keeps the outline, pins and
-macros. Only the views of the ECO database belong to the chip. The README
-gives the state of both sign-offs, which do not pass yet. Its Liberty views and SPEF
+macros. Only the views of the ECO database belong to the chip. Both
+sign-offs pass at release 1.0, and the README gives the run and its figures.
+Its Liberty views and SPEF
 use the updated kit, and the chip must time the block with the updated kit's
 cells and extraction rules too. The instance report lists what the ECO changed.
 

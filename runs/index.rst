@@ -291,6 +291,36 @@ purpose.
      - not run
      - not recorded
      - not recorded
+   * - eco-kit-c3 (kit-update half of ``make signoff`` on release-c's database: kit update, ECO without repair_design, hand-off views, sign-off; FAIL only on the pending row left with nothing under it)
+     - aca64ce
+     - kit-update ECO, extracted with the raised rules
+     - +0.251
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 1,067,363
+     - 58,558
+   * - release-d, release 1.0: whole sign-off run from a clean checkout, release kit (SIGNOFF PASS; ``--release`` PASS at f6ba76a)
+     - 98c5824
+     - routed, ECO, extracted
+     - +0.110
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 1,059,806
+     - 58,514
+   * - release-d-eco, release 1.0: kit-update ECO of release-d and its sign-off, updated kit (SIGNOFF PASS; ``--release`` PASS at f6ba76a)
+     - 98c5824
+     - kit-update ECO, extracted with the raised rules
+     - +0.251
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 1,067,363
+     - 58,558
 
 Records
 -------
@@ -312,3 +342,6 @@ Records
 * `2026-12-26-release-bc.rst <2026-12-26-release-bc.rst>`_: why the rtl
   check failed and the synthesis change, outlying clock sinks and port
   registers, the SRAM output loads, and runs release-b and release-c.
+* `2026-12-26-release-d.rst <2026-12-26-release-d.rst>`_: release 1.0, the
+  kit-update half with the ECO that leaves repair_design out, run release-d
+  with both sign-offs, the 12% before any repair, and the instance counts.

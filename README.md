@@ -11,70 +11,68 @@ continuously (`CONTROL.SEAM_RIGHT`). The block is implemented on IHP SG13G2 at
 that bans three cells and raises wire capacitance by 12%, as an ECO on the
 routed database.
 
-![Layout after the kit-update ECO, run release-c-eco](runs/2026-12-26-release-c-eco-finish.png)
+![Layout after the kit-update ECO, run release-d](runs/2026-12-26-release-d-eco-finish.png)
 
 ## Status
 
-Release 1.0 is signed off on the release kit and **not yet on the updated
-kit**. `make signoff THREADS=8` ran from a clean checkout and an empty build
-folder (run release-c, commit cb0ad93). The release kit's sign-off ended
-`SIGNOFF PASS` with 29 checks passed, and `signoff run --release` on it
-ended `SIGNOFF PASS` with 30 checks passed (the record check included). Its
-kit-update half found the ECO 0.112 ns short of setup at the slow corner on
-the updated kit, and was run again with a larger setup margin in the ECO
-(commit 31451a0, which changes only `eco/settings.tcl`): the ECO's sign-off
-(run release-c-eco) then ended `SIGNOFF FAIL` with 30 checks passed and
-electrical failing on two SRAM address pins (1.07 ns of slew against 0.595
-at the slow corner), behind a weak buffer that the ECO's own slew repair
-added. That row is in `signoff/pending`, so `signoff run --release`
-on the ECO configuration was not run. The project's own checks passed on
-both databases. The run record `runs/2026-12-26-release-bc.rst` gives the
-details.
+**Release 1.0 is commit f6ba76a**: commit 98c5824 with the files that its
+whole sign-off run generated. `make signoff THREADS=8` ran from a clean
+checkout of 98c5824 and an empty build folder (run release-d), and both
+sign-offs ended `SIGNOFF PASS`: the release kit's with 29 checks passed, and
+the kit-update ECO's with 31. At f6ba76a, `make release` (`signoff run
+--release` on both configurations) ended `SIGNOFF PASS` on the release kit
+(30 passed, the record check included) and `SIGNOFF PASS` on the updated kit
+(32 passed). The project's own checks passed on both databases, and
+`signoff/pending` is empty. The run record `runs/2026-12-26-release-d.rst`
+gives the details.
 
 ## Targets and results
 
 The block is one level, so its own timing is its flat timing. Figures are
-from sign-off's report of run release-c (release kit, commit cb0ad93) and
-release-c-eco (the kit-update ECO of the same database on the updated kit,
-commit 31451a0).
+from sign-off's reports of run release-d (commit 98c5824): the release kit's
+sign-off, and the kit-update ECO's sign-off of the same database on the
+updated kit.
 
 | target | limit | release kit | updated kit (ECO) |
 |---|---|---|---|
-| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.110 ns setup | +0.105 ns setup |
-| hold, every corner and mode | 0.05 ns uncertainty | +0.066 ns (fast corner) | +0.025 ns (fast corner) |
-| port registers near the mean clock arrival | 0.5 ns | 0.207 ns | 0.196 ns |
+| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.110 ns setup | +0.251 ns setup |
+| hold, every corner and mode | 0.05 ns uncertainty | +0.066 ns (fast corner) | +0.027 ns (fast corner) |
+| port registers near the mean clock arrival | 0.5 ns | 0.207 ns | 0.198 ns |
 | clock slew | 150 ps at typical | 36 ps | 38 ps |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits, fanout 8 | met; worst SRAM output load 40.7 fF of 64 | slew 1.07 ns of 0.595 on 2 SRAM address pins (open) |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits, fanout 8 | met; worst SRAM output load 40.7 fF of 64 | met; worst slew 0.589 ns of 0.595 on an SRAM address pin, worst SRAM output load 46.6 fF of 64 |
 | netlist against RTL (`rtl`) | every register and output matched | 7,728 registers, all outputs and SRAM inputs matched | all matched |
 | throughput | at least 236 Mpixel/s | 236.13 Mpixel/s (bench `workload`) | same RTL |
 | latency | at most 4 lines + 40 clocks, fixed | 4 lines + 40 clocks, spread 0 | same RTL |
-| size | about 30,000 cells (locked limit 60,000) | 44,922 logic cells synthesized, 58,514 placed | 58,564 placed |
+| size | about 30,000 cells (locked limit 60,000) | 44,922 logic cells synthesized, 58,514 placed | 58,558 placed |
 | outline | die at most 4,245,000 um2 | 2,523.36 x 1,682.10 um (4,244,544 um2), placed at 58.7% | unchanged (frozen check) |
 | layers | signals Metal2 to Metal5, supplies on TopMetal1, nothing on TopMetal2 | met | met |
 | static IR drop | 3% per rail | 0.19% | 0.20% |
 | power | none set | 127.4 mW at typical on `workload` | 128.6 mW |
 | DRC and LVS | clean | 0 DRC, LVS clean | 0 DRC, LVS clean |
-| banned cells | none after the kit update | not applicable | 0 left; 1,586 instances changed (1,522 replaced, 14 resized, 14 added, 36 antenna diodes), 912 start cells moved, 4,210 nets rerouted (sign-off's count) |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF FAIL` |
+| banned cells | none after the kit update | not applicable | 0 left; 1,575 instances changed (1,522 replaced, 9 resized, 12 buffers for slew, 32 antenna diodes), 907 start cells moved, 4,189 nets rerouted (sign-off's count) |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
 Skew on `clk` is 1.70 ns at the slow corner and 0.82 ns at the fast corner
-by the project's clock report (run release-c); sign-off sets no bound on it.
+by the project's clock report (run release-d, equal to release-c's); sign-off
+sets no bound on it. Before any repair, the 12% took setup at the slow corner
+from +0.110 to -0.360 ns on the input port's ready path, and hold at the fast
+corner from +0.090 to +0.066 ns by the flow's timing (record
+`runs/2026-12-26-release-d.rst`).
 
 Open points:
 
-* The kit-update ECO's sign-off fails electrical on
-  `u_line_buffers.u_lb3_even.u_macro/A_ADDR[6]` and `u_lb2_even`'s (1.07 ns
-  of slew at the slow corner, limit 0.595): the ECO's `repair_design` put a
-  `sg13g2_buf_2` beside the driver of that 913 um net, reading the new net as
-  short (a wire-load estimate, EST-0027). Leaving out only its long-wire
-  repair gave the same buffer in a trial on release-c's database, so the
-  ECO now leaves `repair_design` out and keeps its own buffers at the pins
-  of each net over a slew or capacitance limit. A trial of that ECO on
-  release-c's database passed sign-off's electrical and slack checks (setup
-  +0.251 ns, hold +0.027 ns; the other checks were not run on it). The
-  kit-update half of `make signoff` has not been run again with it.
+* The signed-off database misses setup on the updated kit by 0.360 ns at the
+  slow corner before the ECO (the kit margin): only the ECO's repair closes
+  it, to +0.251 ns.
+* The ECO's worst slew, 0.589 ns of 0.595 on
+  `u_line_buffers.u_lb0_odd.u_macro/A_ADDR[0]` at the slow corner, leaves
+  6 ps. The ECO buffers only nets over a limit, so nets near one stay as
+  they are.
+* The flow times the slow and fast corners, so the typical corner was not
+  timed on the updated kit before the ECO's repair; sign-off reads +1.238 ns
+  setup and +0.148 ns hold there after it.
 * The clock tree's skew aim of 0.4 ns at the slow corner is not met (1.70 ns
-  on release-c). The registers on port paths are within 0.21 ns of the mean
+  on release-d). The registers on port paths are within 0.21 ns of the mean
   and the line buffer SRAMs' capture flops arrive 0.37 ns before to 0.51 ns
   after their SRAM (the vertical state SRAMs' within 0.09 and 0.12 ns). Clock routing in the macro channels, which the
   tree builder does not see, limits it (record `runs/2026-12-26-closure.rst`).
@@ -90,7 +88,7 @@ Open points:
 * `scan_en` is held by case analysis in both sign-off modes, so sign-off does
   not time its tree. `scripts/scan_enable_timing.tcl` stands in: +16.36 ns
   of setup at the slow corner and +0.267 ns of hold at the fast corner on run
-  release-c.
+  release-d.
 * Sign-off did not check metal density, and the GDS has no metal fill (see
   the integration notes).
 * The timing ECO stage of the flow prints `nets to route again 0`: the nets
@@ -98,24 +96,28 @@ Open points:
   nets with wires, so it does not report how many nets were routed again.
   DRC and LVS pass on its output.
 * The seam bench (`tb/diver_dbn_seam_tb.sv`) is an extra bench: sign-off
-  runs it, but it does not count at a release.
+  runs it, but it does not count at a release. With the design's own bench
+  alone, three mutants on the seam path survive (`u_filter.seam_pipe[36]`
+  stuck at 1, `u_hrun.window_mid_flat[16]` stuck at 1 in the seam delta's
+  select, and `u_ramp_seam.g_fraction[1].up_1[1]` stuck at 0); the seam
+  bench catches all three, and the release run counted 27 of 30 (limit
+  85%).
 
 ## Hand-off views
 
-`make handoff` writes the views of the ECO database of run release-c-eco into
+`make handoff` writes the views of the kit-update ECO database into
 `build/handoff/`, and `handoff/` holds the committed text views, which the
-ECO's sign-off compares with a fresh build (`rebuilt`). They are the views of
-a database whose sign-off still fails electrical (Status). The large views of
-that run:
+ECO's sign-off compares with a fresh build (`rebuilt`). The large views of
+run release-d, whose ECO database is signed off (`make handoff_sums`):
 
 | file | bytes | SHA-256 |
 |---|---|---|
-| `diver_dbn.gds` | 74,065,014 | `82e9c4c9ef1b6c8eb038c4500dcfdfae73e2398a5274e0afd9e2bededc71c9d8` |
-| `diver_dbn.v` | 12,451,424 | `862a0e5290340cb98843ab7686d797eb1b553cab383bb7134ca5fcbd5a449d9c` |
-| `diver_dbn_pg.v` | 17,375,392 | `ebf91ada2872840f157abcc0a924b72af9f12e85ec4a8b1255e5380aa5fa0c2c` |
-| `diver_dbn_slow_1p08V_125C.spef` | 62,839,120 | `f9313e8c4300f94d1f865a68f368c30812670643573cb1fd967bafb6efd61002` |
-| `diver_dbn_typ_1p20V_25C.spef` | 62,861,765 | `a5412476a71c0239522de9d490996721225b375732a6d79d97f61f5c9b401247` |
-| `diver_dbn_fast_1p32V_m40C.spef` | 62,890,306 | `4f1c84b095064e62b049d38379df46cc6a894d19be138ea294932279ceb36e03` |
+| `diver_dbn.gds` | 74,052,738 | `1a535c2d2fda1bdb7da40aaa9fa4b86e869b0869f2cf6e2408d80d93a06a3943` |
+| `diver_dbn.v` | 12,451,292 | `e70393658ccb127388c48a541bc668257246dad276884ddafa3cfda3a78d3db6` |
+| `diver_dbn_pg.v` | 17,375,224 | `92c70a32c355cab297d3f3bdcd4608d227b72de9415f0f6e6cbfb994f00ebedf` |
+| `diver_dbn_slow_1p08V_125C.spef` | 62,831,600 | `e477518892979637a0db746d78fbc6b84d8cacdd91dd2cd3be78d4f8b1d9889b` |
+| `diver_dbn_typ_1p20V_25C.spef` | 62,854,287 | `9a45e54965c8c9723c3b2313dd9e901eb72e7e5eb5eb8b4b086f90b3465a62bd` |
+| `diver_dbn_fast_1p32V_m40C.spef` | 62,882,755 | `864ae2cd1fe6b3556452365e848c5d6e2dbd800d705b04dd82e2e0bc9b049dff` |
 
 The SPEF files carry the date of their extraction, so their checksums change
 with every run.
