@@ -146,8 +146,10 @@ for {set round 1} {[check_antennas -report_file $reports/eco_antennas.rpt] > 0 &
 }
 
 # The database is written ahead of extraction, which drops the router's
-# patches.
+# patches. The finish stage reads the DEF, which carries no route guides, so
+# they are written beside it.
 write_stage 6_eco
+write_guides $build/6_eco.guide
 
 step "timing"
 extract_corners 6_eco

@@ -12,6 +12,21 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 read_def $build/6_eco.def
+
+# The route guides go with the database, because a later ECO's detailed
+# routing may rip up and route again only the nets that have them. Without
+# them the kit-update ECO of run release-e could move only the nets that it
+# had changed, and stalled at 342 violations after 11 iterations.
+read_guides $build/6_eco.guide
+set unguided {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "[llength $unguided] routed nets have no route guide, such as [lrange $unguided 0 4]"
+}
 read_constraints
 set_propagated_clock [all_clocks]
 
