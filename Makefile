@@ -163,7 +163,7 @@ signoff_release_kit:
 	$(call check,signoff,signoff run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN) -j $(SIGNOFF_THREADS))
 	$(call check,scan_shift_sim,python3 scripts/scan_shift_sim.py $(BUILD)/7_finish.v --odb $(BUILD)/7_finish.odb --report $(BUILD)/reports/scan_chains.txt --jobs 4)
 	$(call check,reset_x_sim,python3 scripts/reset_x_sim.py $(BUILD)/7_finish.v)
-	$(call check,clock_report,ODB=$(BUILD)/7_finish.odb SPEF=$(BUILD)/7_finish_CORNER.spef SDC=constraints/$(DESIGN)_func.sdc OUT=$(BUILD)/reports/clock_report.txt $(OPENROAD_RUN) scripts/clock_report.tcl)
+	$(call check,clock_report,ODB=$(BUILD)/7_finish.odb SPEF=$(BUILD)/7_finish_CORNER.spef SPEF_TYP=$(BUILD)/7_finish.spef SDC=constraints/$(DESIGN)_func.sdc OUT=$(BUILD)/reports/clock_report.txt $(OPENROAD_RUN) scripts/clock_report.tcl)
 	$(call check,scan_enable_timing,ODB=$(BUILD)/7_finish.odb SPEF=$(BUILD)/7_finish_CORNER.spef OUT=$(BUILD)/reports/scan_enable_timing.txt $(OPENROAD_RUN) scripts/scan_enable_timing.tcl)
 	$(call check,check_topmetal2,python3 scripts/check_topmetal2.py $(BUILD)/7_finish.gds)
 	@# The starting utilization applies to the placed design. Sign-off checks the final layers.

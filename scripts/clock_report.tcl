@@ -1,8 +1,10 @@
 # Clock insertion delay and skew per corner, and each SRAM against its capture flops
-# ODB=DB [SPEF=DIR/CORNER.spef] [SDC=FILE] [OUT=FILE] openroad -exit -no_init scripts/clock_report.tcl
+# ODB=DB [SPEF=DIR/CORNER.spef [SPEF_TYP=FILE]] [SDC=FILE] [OUT=FILE] openroad -exit -no_init scripts/clock_report.tcl
+# The typical corner reads SPEF_TYP where it is given (the flow's nominal
+# extraction has no corner in its name), and SPEF with CORNER as typ if not.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-set corners {slow fast}
+set corners {slow typ fast}
 set clocks {clk apb_clk}
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
@@ -19,6 +21,7 @@ if {![info exists ::env(CORNER)]} {
   set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$root/build/checks/clock_report.txt"}]
   set clock_rows {}
   set sram_rows {}
+  set sources {}
   foreach corner $corners {
     set ::env(CORNER) $corner
     set start [clock seconds]
@@ -31,20 +34,23 @@ if {![info exists ::env(CORNER)]} {
       switch -- [lindex $line 0] {
         CLOCK {lappend clock_rows [lrange $line 1 end]}
         SRAM {lappend sram_rows [lrange $line 1 end]}
-        SOURCE {set source [lrange $line 1 end]}
+        SOURCE {lappend sources "$corner [lrange $line 1 end]"}
       }
     }
     puts "$corner corner: [expr {[clock seconds] - $start}] s"
   }
   if {[llength $clock_rows] != [llength $corners] * [llength $clocks] || [llength $sram_rows] == 0
-      || ![info exists source]} {
+      || [llength $sources] != [llength $corners]} {
     puts "CLOCK REPORT FAIL: incomplete results"
     exit 1
   }
 
   set fp [open $out w]
   puts $fp "Clock arrival at register clock pins (ns), rising edge, no derating"
-  puts $fp "Database $::env(ODB), parasitics [join $source]"
+  puts $fp "Database $::env(ODB)"
+  foreach source $sources {
+    puts $fp "Parasitics at [join $source {: }]"
+  }
   puts $fp ""
   puts $fp [format "%-6s %-8s %9s %7s %7s %7s %7s" corner clock registers min mean max skew]
   foreach row $clock_rows {
@@ -69,6 +75,7 @@ set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # The kit's fast SRAM view is characterised at -55 C.
 set libraries [dict create \
   slow [list $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib/${sram_master}_slow_1p08V_125C.lib] \
+  typ [list $platform_lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_lib/${sram_master}_typ_1p20V_25C.lib] \
   fast [list $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_lib/${sram_master}_fast_1p32V_m55C.lib]]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/diver_dbn_func.sdc"}]
 
@@ -83,7 +90,10 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 # CORNER in the SPEF path stands for the corner's name.
-if {[info exists ::env(SPEF)]} {
+if {$corner eq "typ" && [info exists ::env(SPEF_TYP)]} {
+  read_spef $::env(SPEF_TYP)
+  puts "SOURCE $::env(SPEF_TYP)"
+} elseif {[info exists ::env(SPEF)]} {
   set spef [string map [list CORNER $corner] $::env(SPEF)]
   read_spef $spef
   puts "SOURCE $spef"
