@@ -77,6 +77,7 @@ set stage finish
 set ::env(FLOW_HOME) [file normalize $::env(KIT_UPDATE)/flow]
 source $eco_dir/../flow/common.tcl
 source $eco_dir/../flow/limit_misses.tcl
+source $eco_dir/size_paths.tcl
 source $::env(KIT_UPDATE)/dont_use.tcl
 set ::clock_tree_built 1
 
@@ -114,9 +115,12 @@ foreach cause [buffer_limit_misses kit_ $port_buffer] {
 # address pins, where sign-off then read 1.07 ns of slew. Leaving out only
 # its long-wire repair gave the same buffer. The stage's own buffers above
 # mend the slew and capacitance misses.
+# Setup is repaired by sizing alone, timed on the extracted wires
+# (eco/size_paths.tcl). repair_timing -setup is left out: in run release-f
+# it made only 11 pin swaps, after which the timer read +0.245 ns where the
+# routed result was -0.015 ns, and sizing after it saw nothing left to do.
 step "repair"
-repair_timing -setup -setup_margin $kit_setup_margin -skip_last_gasp
-record_new setup
+size_worst_paths $kit_setup_margin $kit_sizing_changes
 repair_timing -hold -hold_margin $kit_hold_margin
 record_new hold
 

@@ -14,3 +14,7 @@ set kit_replacements {
 # margin covers that gap.
 set kit_setup_margin 0.3
 set kit_hold_margin 0.05
+
+# Setup sizing changes at most this many cells, each with
+# a larger outline that the legaliser places and the router reaches.
+set kit_sizing_changes 60
