@@ -341,6 +341,36 @@ purpose.
      - 0
      - 1,051,853
      - 57,917
+   * - release-f, release 1.1: whole sign-off run from a clean clone, release kit (SIGNOFF PASS; ``--release`` PASS at 4a4f840)
+     - 73b68d8, 70a25ac
+     - routed, ECO, extracted
+     - +0.269
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 1,051,853
+     - 57,917
+   * - release-f-eco-a: first kit-update ECO of release-f (repair_timing; setup missed, sign-off stopped)
+     - 70a25ac
+     - kit-update ECO, extracted with the raised rules
+     - -0.015
+     - -0.015
+     - +0.087 (flow's timing)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - release-f-eco, release 1.1: kit-update ECO with the setup sizing, updated kit (SIGNOFF PASS; ``--release`` PASS at 4a4f840)
+     - 13f37eb
+     - kit-update ECO, extracted with the raised rules
+     - +0.204
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1,059,218
+     - 57,930
 
 Records
 -------
@@ -369,3 +399,7 @@ Records
   outline at 53%, the input port's ready path, the clock trees copied for
   each macro channel and balanced, the finish stage, and run release-e with
   both sign-offs.
+* `2026-12-27-release-f.rst <2026-12-27-release-f.rst>`_: release 1.1, why
+  the kit-update ECO's routing stalled (the route guides), the clock report's
+  typical corner, the ECO's setup sizing, and run release-f with both
+  sign-offs, ``make release`` and the figures against release 1.0.
