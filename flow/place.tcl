@@ -103,9 +103,11 @@ foreach bterm [$block getBTerms] {
     incr pins
   }
 }
+# The tie cells of these registers carry their names too, so only cells
+# with a clock pin are held.
 set held 0
 foreach inst [$block getInsts] {
-  if {[matches_any [$inst getName] $in_port_held_cells]} {
+  if {[matches_any [$inst getName] $in_port_held_cells] && [$inst findITerm CLK] ne "NULL"} {
     place_near $inst [expr {$pins_x / $pins}] [expr {$pins_y / $pins}]
     lappend port_registers $inst
     incr held
