@@ -96,14 +96,15 @@ report_stage_timing kit_eco_before
 
 # The resizer sees these misses on the extracted parasitics but sizes its
 # fix on its own wire estimate (EST-0027), which reads a long net short, and
-# then leaves it as it was. Each net over a slew or capacitance limit gets a
-# buffer instead: beside a macro's pin, whose own limit is the tight one, or
-# else beside the net's driver.
+# then leaves it as it was. Each net over a slew or capacitance limit, or
+# within the margin of one, is repaired by the stage's own step instead: a
+# buffer beside a macro's pin, whose own limit is the tight one, or else a
+# larger driver timed on the extracted wires, or a buffer beside the driver.
 # Incremental global routing starts ahead of the first edit, or it never
 # routes the nets that the edit makes.
 step "slew and capacitance"
 global_route -start_incremental
-foreach cause [buffer_limit_misses kit_ $port_buffer] {
+foreach cause [repair_limit_misses kit_ $port_buffer $kit_limit_repair_margin_percent] {
   record_new $cause
 }
 
@@ -113,8 +114,8 @@ foreach cause [buffer_limit_misses kit_ $port_buffer] {
 # on wire-load estimates (EST-0027), and in run release-c it put a
 # sg13g2_buf_2 beside the sg13g2_buf_8 that drives a 913 um net to two SRAM
 # address pins, where sign-off then read 1.07 ns of slew. Leaving out only
-# its long-wire repair gave the same buffer. The stage's own buffers above
-# mend the slew and capacitance misses.
+# its long-wire repair gave the same buffer. The stage's own step above
+# mends the slew and capacitance misses.
 # Setup is repaired by sizing alone, timed on the extracted wires
 # (eco/size_paths.tcl). repair_timing -setup is left out: in run release-f
 # it made only 11 pin swaps, after which the timer read +0.245 ns where the
@@ -233,6 +234,7 @@ extract_corners 7_finish
 # The typical corner takes the nominal extraction.
 file copy -force $build/7_finish.spef $build/7_finish_typ.spef
 report_stage_timing kit_eco
+check_limit_margins $kit_limit_margin_percent
 
 step "stream"
 exec $::env(KLAYOUT) -zz -r $flow_dir/stream.py \

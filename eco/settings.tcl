@@ -18,3 +18,12 @@ set kit_hold_margin 0.05
 # Setup sizing changes at most this many cells, each with
 # a larger outline that the legaliser places and the router reaches.
 set kit_sizing_changes 60
+
+# Nets this close (percent) to a slew or capacitance limit, by the extracted
+# parasitics at each corner, fail the ECO once its changes are routed. The
+# repair aims further inside, since the rerouted wires change the coupling
+# of the nets beside them. In a trial on release-f's signed-off database,
+# with both margins at 5%, one net rose from 94.9% to 96.4% of its limit and
+# failed the check; another rose from 89.0% to 94.0%.
+set kit_limit_margin_percent 5
+set kit_limit_repair_margin_percent 10

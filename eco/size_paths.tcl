@@ -9,22 +9,7 @@
 # or capacitance limit; otherwise the change is taken back. The new drives
 # have larger outlines, so the caller legalizes and routes the changed nets.
 
-# The larger drives of a cell, smallest first: sg13g2_nand3_1 gives
-# sg13g2_nand3_2 and so on, without the cells that the flow may not use.
-proc larger_drives {master} {
-  if {![regexp {^(.+)_([0-9]+)$} $master -> base drive]} {
-    return {}
-  }
-  set drives {}
-  foreach cell [get_lib_cells -quiet */${base}_*] {
-    set name [get_name $cell]
-    if {[regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> size] && $size > $drive
-        && $name ni $::dont_use_cells} {
-      dict set drives $size $name
-    }
-  }
-  return [lmap size [lsort -integer [dict keys $drives]] {dict get $drives $size}]
-}
+# larger_drives is the one of flow/limit_misses.tcl, which the caller sources first.
 
 proc limit_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

@@ -60,7 +60,7 @@ proc total_capacitance {net corner} {
   }
   return [expr {$high ne "" ? $high : $low}]
 }
-set macro_buffers 0
+set macro_buffered {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == output"] {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq "" || $net eq "NULL"} {
@@ -74,14 +74,18 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"]
   insert_buffer -buffer_cell $eco_macro_buffer -net $net \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_output_buffer
   puts [format "%s: %.1f fF, buffered" [get_full_name $pin] [expr {$load * 1000}]]
-  incr macro_buffers
+  lappend macro_buffered [get_full_name [get_nets -of_objects $pin]]
 }
-puts "$macro_buffers macro outputs buffered"
+puts "[llength $macro_buffered] macro outputs buffered"
 
 # In run release-e one SRAM address pin was still over its slew limit here
-# (0.67 ns of 0.595 at the slow corner), which no earlier repair had seen.
+# (0.67 ns of 0.595 at the slow corner), which no earlier repair had seen,
+# and release-f signed off another at 0.593 ns. Nets within the margin of a
+# limit are repaired too, and checked again once routed and extracted.
+# The macro outputs just buffered are left out: the timer still gives their
+# pins the load of the old wire, and they would get a second buffer.
 source $flow_dir/limit_misses.tcl
-buffer_limit_misses eco_ $port_buffer
+repair_limit_misses eco_ $port_buffer $eco_limit_repair_margin_percent $macro_buffered
 
 # Buffer removal crashed the resizer here on a routed database (signal 11 in
 # UnbufferMove), so it is left out.
@@ -154,3 +158,4 @@ write_guides $build/6_eco.guide
 step "timing"
 extract_corners 6_eco
 report_stage_timing eco
+check_limit_margins $eco_limit_margin_percent

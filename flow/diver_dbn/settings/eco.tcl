@@ -10,3 +10,11 @@ set eco_hold_margin 0.09
 set eco_macro_cap_max 0.045
 set eco_macro_cap_corner slow
 set eco_macro_buffer sg13g2_buf_4
+# Nets this close (percent) to a slew or capacitance limit, by the extracted
+# parasitics at each corner, fail the stage once its changes are routed.
+# The repair aims further inside, since the rerouted wires change the
+# coupling of the nets beside them. In a trial on release-f's routed
+# database most such nets rose by under 1.5 points of their limit; one
+# beside the rerouted transport buffer wires rose by 10.6, from 82%.
+set eco_limit_margin_percent 5
+set eco_limit_repair_margin_percent 10
