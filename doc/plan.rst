@@ -145,23 +145,23 @@ blends into that ramp, and with band steps of 32 codes its last 32 columns
 then step by up to 3 codes where the rest of the band steps by 1. Only a link
 between the instances could avoid that, and the chip has none.
 
-The rule leaves one step where a vertical band run is present. A horizontal
-run that does not start at a contour, such as strip 1's first run, becomes a
-band run only when its end comes into view, and the blend then halves the
-offset at once. That step is part of the ordinary function anywhere in a
-line. When it falls at strip 1's first output, which happens for a band that
-ends at panel column ``959 + W``, strip 0 ends on the value before it, so the step
-(half the vertical offset, up to 15 codes) lands at the seam. Removing it
-would change how every line start is treated, also with ``SEAM_RIGHT = 0``,
-and that is not built.
+A horizontal run that does not start at a contour, such as strip 1's first
+run, becomes a band run only when its end comes into view. Over a vertical
+band run its horizontal ramp then starts from the vertical offset (see Blend,
+invariants and output), and the seam tracker does the same as strip 1's own
+tracker. A band whose last pixel is at panel column ``959 + W`` therefore
+leaves no step at the seam, where the old blend put half the vertical offset
+(up to 15 codes).
 
 The continuity case in ``model/test_strips.py`` runs all four strips of one
 generated panel at ``T = 8`` and checks each seam for band steps of 8 and 32
 codes at 12 bits, rising and falling, with either end of the band inside and
 outside the columns that both strips receive, with and without a vertical
 band run. The step between the two seam columns may exceed the largest step
-inside the band elsewhere by at most one code. The case of the step above is
-kept as an expected failure.
+inside the band elsewhere by at most one code. A further case in the same file
+has ``T = 15``, a vertical offset of -16 codes and the band's last pixel at panel column 991
+(its end step between 991 and 992), where the old blend stepped by 8 codes
+between panel columns 959 and 960.
 
 Lengths and reciprocals
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,6 +231,52 @@ With ``Oh`` and ``Ov`` the horizontal and vertical offsets and ``Bh``, ``Bv``
 their band-run flags, the blended offset is ``(Oh + Ov) >> 1`` when both are set,
 the one that is set when only one is, and 0 when neither is. The output channel
 is ``clamp(4 * v + round8(O), 0, 4095)``.
+
+One more rule covers horizontal runs whose start step is not a contour (an
+edge or the line start). Such a run has ``S = 0`` and becomes a band run only
+where its end comes into view. For a run longer than the view that happens
+inside the run, at run position ``L - W``, and before that point a pixel of a
+vertical band run gets ``Ov`` alone. A ramp from 0 would then halve the
+offset at once. Instead the horizontal ramp of such a run starts from the
+vertical offset, rounded to a code: ``A = round8(Ov)`` per channel in place
+of ``A = -S``, with ``B``, ``n`` and ``k`` as in cases 1 and 2, and the blend
+is the ordinary ``(Oh + Ov) >> 1``. We call these runs late. A late run no
+longer than the view is a band run from its first pixel, and it takes the
+same start, so that runs of ``W`` and ``W + 1`` pixels in neighbouring rows
+get nearly the same offsets. Without a vertical band run ``Ov = 0`` and the
+ramp is the ordinary one. The seam tracker's late runs follow the same rule.
+
+Over the run the offset moves from ``Ov`` towards ``(E + Ov) / 2``, as the
+horizontal ramp alone moves from 0 to ``E``. With the fraction
+``x = g(k, n) / 256``, ``O`` is close to ``(A (1 - x) + E x + Ov) / 2``.
+Where the end came into view inside the run, ``n = W`` and ``x`` rises by at
+most 11/256 a column at ``W = 24`` and by exactly 8/256 at ``W = 32``. Over a
+vertical band run that is the same in neighbouring columns, ``A`` is the same
+in both, so neighbouring offsets differ by at most ``|E - A| / 2`` times that
+rise. With ``|E - A|`` at most 60 codes this is under 1.3 codes at ``W = 24``
+and under 1 code at ``W = 32``, so neighbouring outputs of the late part
+differ by at most 2 codes (1 code at ``W = 32``). At the first late pixel the
+offset moves from ``Ov`` by at most ``|E - A| / (4 W)`` plus the rounding of
+``A`` (a quarter of a code), under 1 code. A run no longer than the view
+ramps from about ``Ov`` to about ``(E + Ov) / 2`` over its ``L`` pixels, no
+steeper than an ordinary band run of that length. In the seam columns the
+seam blend can add its own two codes a column, so there the bound is 4
+codes. Where ``Ov`` differs between the two columns, the step is at most
+``|ΔOv|`` plus these figures, and never more than the step before the end came
+into view. The old rule started every such ramp from 0, and the offset stepped
+by about ``Ov / 2`` (up to 15 codes) at the first late pixel.
+
+Along the column the rule changes nothing. Where ``Bv`` differs between
+neighbouring columns of one horizontal band run, the two pixels lie in
+different vertical runs. The offset then moves between ``(Oh + Ov) >> 1`` and
+``Oh``, by half their difference (up to 30 codes), and in a late run between
+about ``Ov`` and ``E x``, by up to about ``|Ov|`` as before the end came into
+view. A vertical run that did not start at a contour becomes a band run four
+rows before its end, and there the offset can step between rows ``r`` and
+``r + 1`` by about half of ``|Oh - Ov|`` (17 codes were seen at ``T = 15``).
+A vertical ramp that starts from the horizontal offset would need that offset
+before the vertical ramp's last clock, while the late horizontal ramp needs
+the vertical offset before its own, and that is not built.
 
 A pixel leaves as ``4 * v`` (its input with two zero bits appended below) when
 any of these holds:
@@ -387,10 +433,13 @@ output port            1       output register
 
 The filter's logic fills 11 of its clocks and the rest is delay. The seam
 tracker and its ramp run in the same clocks as the ordinary horizontal ones.
-After the two directions are blended for both trackers, the seam blend takes
-one clock of its own, a signed multiply-add per channel of ``G - F`` (15
-bits) by ``w`` (6 bits) into 21 bits, with the rounding of ``round8`` folded
-in.
+The vertical tracker looks up the reciprocal in its own last clock, so the
+vertical ramp is one clock shorter than the horizontal ones, and its offset,
+rounded to a code, is ready for the last clock of a late horizontal ramp,
+which starts from it. After the two directions are
+blended for both trackers, the seam blend takes one clock of its own, a signed
+multiply-add per channel of ``G - F`` (15 bits) by ``w`` (6 bits) into 21
+bits, with the rounding of ``round8`` folded in.
 
 Memory access schedule
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -143,8 +143,8 @@ def round8(value):
 
 # Ramp
 
-def run_offset(position, distance, view, start_half, end_half, previous_code):
-    """Offset of one pixel per channel, in 1/256 of a 12-bit code.
+def run_ramp(position, distance, view, start_half, end_half, previous_code):
+    """(A, B, g) of one pixel: start and end levels per channel, fraction.
 
     distance is the end's distance j, or None when the end is not in view.
     """
@@ -165,7 +165,13 @@ def run_offset(position, distance, view, start_half, end_half, previous_code):
         code = to_float(view)
         k = view - distance
 
-    fraction = centre_fraction(k, code)
+    return low, high, centre_fraction(k, code)
+
+
+def run_offset(position, distance, view, start_half, end_half, previous_code):
+    """Offset of one pixel per channel, in 1/256 of a 12-bit code."""
+    low, high, fraction = run_ramp(position, distance, view, start_half,
+                                   end_half, previous_code)
     return tuple(256 * a + (b - a) * fraction for a, b in zip(low, high))
 
 
@@ -179,10 +185,12 @@ SEAM_SHIFT = 5
 
 def horizontal_terms(row, threshold, lookahead=32, line_start=0,
                      first=GUARD_COLUMNS, last=GUARD_COLUMNS + OUTPUT_COLUMNS - 1):
-    """(band, offset, hold) for input columns first to last of a row.
+    """(band, offset, hold, late) for input columns first to last of a row.
 
     The tracker starts its line at input column line_start and sees nothing
-    to the left of it. By default it gives the 960 output columns.
+    to the left of it. By default it gives the 960 output columns. late is
+    (g, E) for a pixel of a band run whose start is no contour, with g its
+    ramp's fraction and E the run's end level, and None elsewhere.
     """
     kinds, deltas = step_list(row, threshold)
     terms = [None] * (last - first + 1)
@@ -214,12 +222,19 @@ def horizontal_terms(row, threshold, lookahead=32, line_start=0,
                 hold = ((column == start and start_kind == EDGE)
                         or (column == end and end_kind == EDGE))
                 offset = ZERO
+                late = None
                 if band and not hold:
                     offset = run_offset(column - start,
                                         distance if in_view else None,
                                         lookahead, start_half, end_half,
                                         previous_code)
-                terms[column - first] = (band, offset, hold)
+                # A band run whose start is no contour ramps from the
+                # vertical offset instead of 0 (see blend).
+                if band and start_kind != CONTOUR:
+                    late = (run_ramp(column - start, distance, lookahead,
+                                     start_half, end_half, previous_code)[2],
+                            end_half)
+                terms[column - first] = (band, offset, hold, late)
 
         previous_length = end - start + 1
         start = end + 1
@@ -335,7 +350,21 @@ def check_settings(threshold, bypass, height, lookahead, seam_right=0):
         raise ValueError("lookahead must be even, 24 to 32: %r" % lookahead)
 
 
-def blend(band_h, offset_h, band_v, offset_v):
+BLEND_RULES = ("1.1", "1.2")
+
+
+def blend(band_h, offset_h, band_v, offset_v, late=None, rule="1.2"):
+    """Blended offset.
+
+    A band run whose start is no contour becomes a band run only where its
+    end comes into view, so its horizontal ramp starts from round8(Ov).
+    """
+    if rule not in BLEND_RULES:
+        raise ValueError("unknown blend rule: %r" % (rule,))
+    if band_h and late is not None and rule == "1.2":
+        fraction, end_half = late
+        offset_h = tuple(256 * a + (e - a) * fraction
+                         for a, e in zip((round8(v) for v in offset_v), end_half))
     if band_h and band_v:
         return tuple((h + v) >> 1 for h, v in zip(offset_h, offset_v))
     if band_h:
@@ -353,7 +382,7 @@ def seam_weight(column, seam_right):
 
 
 def filter_columns(rows, threshold, height, lookahead, count, first, last,
-                   seam_right=0):
+                   seam_right=0, rule="1.2"):
     """Filtered rows 0 to count - 1 over input columns first to last."""
     horizontal = [horizontal_terms(rows[r], threshold, lookahead, 0, first, last)
                   for r in range(count)]
@@ -376,17 +405,17 @@ def filter_columns(rows, threshold, height, lookahead, count, first, last,
         out = []
         for c in range(first, last + 1):
             pixel = rows[r][c]
-            band_h, offset_h, hold_h = horizontal[r][c - first]
+            band_h, offset_h, hold_h, late_h = horizontal[r][c - first]
             band_v, offset_v, hold_v = vertical[c - first][r][:3]
             if hold_h or hold_v:
                 out.append((4 * pixel[0], 4 * pixel[1], 4 * pixel[2]))
                 continue
 
-            offset = blend(band_h, offset_h, band_v, offset_v)
+            offset = blend(band_h, offset_h, band_v, offset_v, late_h, rule)
             weight = seam_weight(c, seam_right)
             if weight:
-                band_g, offset_g, _ = seam[r][c - seam_first]
-                other = blend(band_g, offset_g, band_v, offset_v)
+                band_g, offset_g, _, late_g = seam[r][c - seam_first]
+                other = blend(band_g, offset_g, band_v, offset_v, late_g, rule)
                 offset = tuple(f + (((g - f) * weight) >> SEAM_SHIFT)
                                for f, g in zip(offset, other))
             out.append(tuple(min(4095, max(0, 4 * p + round8(o)))
@@ -395,7 +424,8 @@ def filter_columns(rows, threshold, height, lookahead, count, first, last,
     return result
 
 
-def filter_rows(rows, threshold, bypass, height, lookahead, count, seam_right=0):
+def filter_rows(rows, threshold, bypass, height, lookahead, count, seam_right=0,
+                rule="1.2"):
     """Output rows 0 to count - 1 of a frame of `height` rows.
 
     rows holds the input rows received so far. Output row r needs input
@@ -407,7 +437,7 @@ def filter_rows(rows, threshold, bypass, height, lookahead, count, seam_right=0)
                 for r in range(count)]
     return filter_columns(rows, threshold, height, lookahead, count,
                           GUARD_COLUMNS, GUARD_COLUMNS + OUTPUT_COLUMNS - 1,
-                          seam_right)
+                          seam_right, rule)
 
 
 def check_rows(rows, height):
@@ -421,16 +451,17 @@ def check_rows(rows, height):
                 raise ValueError("pixel out of 10-bit range: %r" % (pixel,))
 
 
-def process_frame(rows, threshold, bypass, height, lookahead=32, seam_right=0):
+def process_frame(rows, threshold, bypass, height, lookahead=32, seam_right=0,
+                  rule="1.2"):
     """Filter one frame: height rows of 1,024 10-bit pixels in, 960 12-bit out."""
     check_settings(threshold, bypass, height, lookahead, seam_right)
     check_rows(rows, height)
     return filter_rows(rows, threshold, bypass, height, lookahead, height,
-                       seam_right)
+                       seam_right, rule)
 
 
 def process_columns(rows, threshold, height, first, last, lookahead=32,
-                    seam_right=0):
+                    seam_right=0, rule="1.2"):
     """Filter input columns first to last of one frame, guard columns too.
 
     A guard column is never output, but a neighbouring strip outputs the same
@@ -441,7 +472,7 @@ def process_columns(rows, threshold, height, first, last, lookahead=32,
     if not 0 <= first <= last < LINE_COLUMNS:
         raise ValueError("columns out of range: %r to %r" % (first, last))
     return filter_columns(rows, threshold, height, lookahead, height, first,
-                          last, seam_right)
+                          last, seam_right, rule)
 
 
 # Framing

@@ -88,8 +88,8 @@ def test_case_two_worked_example():
     at = {a: terms[200 + a - 32] for a in (0, 27, 28, 29, 59)}
 
     # predicted from the 200-column run before, then the end in view
-    assert at[27] == (True, grey(-2976), False)
-    assert at[28] == (True, grey(-2960), False)
+    assert at[27] == (True, grey(-2976), False, None)
+    assert at[28] == (True, grey(-2960), False, None)
     assert at[29][1] == grey(-2736)
     assert at[0][1] == grey(-4096)
     assert at[59][1] == grey(3984)

@@ -41,27 +41,28 @@ def band_levels(size, sign, layout, seam):
     return (lambda column: sign * size * sum(column >= s for s in steps)), (first, last)
 
 
-def band_panel():
+def band_panel(blocks=BLOCKS):
     """Rows for each band case, with the same band at every seam, and the
-    row to check in each block. Blocks differ by an edge, so a block's first
-    and last rows pass through. Without a vertical step the middle one of
-    three identical rows has no vertical band run. With one, two rows are
-    followed by three rows that differ from them by that step."""
+    row to check in each block, by block. Blocks differ by an edge, so a
+    block's first and last rows pass through. Without a vertical step the
+    middle one of three identical rows has no vertical band run. With one,
+    two rows are followed by three rows that differ from them by that step."""
     rows = []
-    checked = []
-    for index, (size, sign, layout, vertical) in enumerate(BLOCKS):
+    checked = {}
+    for index, (size, sign, layout, vertical) in enumerate(blocks):
         base = 300 if index % 2 == 0 else 600
         levels = [band_levels(size, sign, layout, seam)[0] for seam in SEAMS]
         row = []
         for column in range(PANEL_COLUMNS):
             value = base + sum(level(column) for level in levels)
             row.append((value, value + 1, value + 2))
+        block = (size, sign, layout, vertical)
         if vertical:
             shifted = [tuple(v + vertical for v in pixel) for pixel in row]
-            checked.append(len(rows) + 2)
+            checked[block] = len(rows) + 2
             rows += [list(row), list(row)] + [list(shifted) for _ in range(3)]
         else:
-            checked.append(len(rows) + 1)
+            checked[block] = len(rows) + 1
             rows += [list(row) for _ in range(3)]
     return rows, checked
 
@@ -98,14 +99,15 @@ def strip_rows(panel, index):
     return [[row[c] for c in columns] for row in panel]
 
 
-def run_panel(panel, seam_right):
+def run_panel(panel, seam_right, threshold=THRESHOLD, rule="1.2"):
     """Stitched output rows of the four strips, red channel only."""
     height = len(panel)
     outputs = []
     for index in range(STRIPS):
-        rule = seam_right and index < STRIPS - 1
-        outputs.append(model.process_frame(strip_rows(panel, index), THRESHOLD,
-                                           0, height, seam_right=int(rule)))
+        facing = seam_right and index < STRIPS - 1
+        outputs.append(model.process_frame(strip_rows(panel, index), threshold,
+                                           0, height, seam_right=int(facing),
+                                           rule=rule))
     return [[p[0] for strip in outputs for p in strip[r]] for r in range(height)]
 
 
@@ -121,9 +123,8 @@ def seam_steps(out, seam, band):
 
 def seam_misses(out_rows, checked, blocks):
     misses = []
-    for (size, sign, layout, vertical), r in zip(BLOCKS, checked):
-        if (size, sign, layout, vertical) not in blocks:
-            continue
+    for size, sign, layout, vertical in blocks:
+        r = checked[(size, sign, layout, vertical)]
         for seam in SEAMS:
             band = band_levels(size, sign, layout, seam)[1]
             jump, inner = seam_steps(out_rows[r], seam, band)
@@ -137,10 +138,35 @@ def seam_misses(out_rows, checked, blocks):
 
 
 # A run that does not start at a contour becomes a horizontal band run when
-# its end comes into view, and where a vertical band run is present the blend
-# then halves the offset at once. The right strip does that at its first
-# output when the band ends at s + 31, so the seam rule cannot avoid it.
-KNOWN_STEPS = [block for block in BLOCKS if block[2] == IN_VIEW_AT_SEAM and block[3]]
+# its end comes into view. The right strip sees these bands from its line
+# start, and their ends come into view at its first output, over a vertical
+# band run. Release 1.1's blend halved the offset there at once, a step at
+# the seam that the seam rule cannot avoid.
+LATE_FLAG_BLOCKS = [block for block in BLOCKS
+                    if block[2] == IN_VIEW_AT_SEAM and block[3]]
+
+# Bound on neighbouring outputs of the late part of a run
+LATE_STEP = 2
+
+
+def late_flag_panel(vertical):
+    """The 8-code rising band that ends at s + 31 at every seam (its end step
+    lies between panel columns 991 and 992 at the first seam), in a row
+    followed by six rows that differ from it by `vertical`. Row 2 is the
+    second row of a vertical run after a run of one row, so its vertical
+    offset is 2 * vertical codes in every column."""
+    levels = [band_levels(2, 1, IN_VIEW_AT_SEAM, seam)[0] for seam in SEAMS]
+    row = []
+    for column in range(PANEL_COLUMNS):
+        value = 300 + sum(level(column) for level in levels)
+        row.append((value, value + 1, value + 2))
+    shifted = [tuple(v + vertical for v in pixel) for pixel in row]
+    return [row] + [list(shifted) for _ in range(6)]
+
+
+def seam_jumps(out_rows, checked, blocks):
+    return [abs(out_rows[checked[block]][seam] - out_rows[checked[block]][seam - 1])
+            for block in blocks for seam in SEAMS]
 
 
 @pytest.fixture(scope="module")
@@ -155,7 +181,7 @@ def blended(panel):
 
 def test_bands_are_ramped(panel, blended):
     rows, checked = panel
-    for (size, sign, layout, _), r in zip(BLOCKS, checked):
+    for (size, sign, layout, _), r in checked.items():
         for seam in SEAMS:
             first, last = band_levels(size, sign, layout, seam)[1]
             plain = 4 * rows[r][first][0]
@@ -164,17 +190,40 @@ def test_bands_are_ramped(panel, blended):
 
 
 def test_band_is_continuous_across_every_seam(panel, blended):
-    blocks = [block for block in BLOCKS if block not in KNOWN_STEPS]
+    blocks = [block for block in BLOCKS if block not in LATE_FLAG_BLOCKS]
     misses = seam_misses(blended, panel[1], blocks)
     assert not misses, "\n".join(misses)
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "a vertical band run and a band whose end comes into view at the right "
-    "strip's first output give a step of half the vertical offset at the seam"))
 def test_vertical_band_with_end_in_view_at_the_seam(panel, blended):
-    misses = seam_misses(blended, panel[1], KNOWN_STEPS)
+    rows, checked = panel
+    misses = seam_misses(blended, checked, LATE_FLAG_BLOCKS)
     assert not misses, "\n".join(misses)
+    assert max(seam_jumps(blended, checked, LATE_FLAG_BLOCKS)) <= LATE_STEP
+
+    # the same blocks alone, then release 1.1's rule
+    late_rows, late_checked = band_panel(LATE_FLAG_BLOCKS)
+    late = run_panel(late_rows, seam_right=True)
+    for block in LATE_FLAG_BLOCKS:
+        assert late[late_checked[block]] == blended[checked[block]]
+    old = run_panel(late_rows, seam_right=True, rule="1.1")
+    assert seam_jumps(old, late_checked, LATE_FLAG_BLOCKS) == [6] * 6
+    assert len(seam_misses(old, late_checked, LATE_FLAG_BLOCKS)) == 6
+
+
+def test_sixteen_code_vertical_offset_at_the_seam():
+    threshold = 15
+    panel = late_flag_panel(-8)
+    vertical = model.vertical_terms([row[SEAMS[0]] for row in panel], threshold, 7)
+    assert vertical[2][1] == (-16 * 256,) * 3
+
+    new = run_panel(panel, seam_right=True, threshold=threshold)
+    old = run_panel(panel, seam_right=True, threshold=threshold, rule="1.1")
+    for seam in SEAMS:
+        band = band_levels(2, 1, IN_VIEW_AT_SEAM, seam)[1]
+        assert max(seam_steps(new[2], seam, band)) <= LATE_STEP
+        assert abs(old[2][seam] - old[2][seam - 1]) == 8
+        assert seam_steps(old[2], seam, band)[1] <= 1
 
 
 def test_seams_step_without_the_rule(panel):
