@@ -238,8 +238,8 @@ where its end comes into view. For a run longer than the view that happens
 inside the run, at run position ``L - W``, and before that point a pixel of a
 vertical band run gets ``Ov`` alone. A ramp from 0 would then halve the
 offset at once. Instead the horizontal ramp of such a run starts from the
-vertical offset, rounded to a code: ``A = round8(Ov)`` per channel in place
-of ``A = -S``, with ``B``, ``n`` and ``k`` as in cases 1 and 2, and the blend
+vertical offset, rounded down to a code: ``A = Ov >> 8`` per channel in
+place of ``A = -S``, with ``B``, ``n`` and ``k`` as in cases 1 and 2, and the blend
 is the ordinary ``(Oh + Ov) >> 1``. We call these runs late. A late run no
 longer than the view is a band run from its first pixel, and it takes the
 same start, so that runs of ``W`` and ``W + 1`` pixels in neighbouring rows
@@ -256,8 +256,8 @@ in both, so neighbouring offsets differ by at most ``|E - A| / 2`` times that
 rise. With ``|E - A|`` at most 60 codes this is under 1.3 codes at ``W = 24``
 and under 1 code at ``W = 32``, so neighbouring outputs of the late part
 differ by at most 2 codes (1 code at ``W = 32``). At the first late pixel the
-offset moves from ``Ov`` by at most ``|E - A| / (4 W)`` plus the rounding of
-``A`` (a quarter of a code), under 1 code. A run no longer than the view
+offset moves from ``Ov`` by at most ``|E - A| / (4 W)`` plus half of what
+rounding ``A`` down took off, under 1.2 codes. A run no longer than the view
 ramps from about ``Ov`` to about ``(E + Ov) / 2`` over its ``L`` pixels, no
 steeper than an ordinary band run of that length. In the seam columns the
 seam blend can add its own two codes a column, so there the bound is 4
@@ -434,10 +434,10 @@ output port            1       output register
 The filter's logic fills 11 of its clocks and the rest is delay. The seam
 tracker and its ramp run in the same clocks as the ordinary horizontal ones.
 The vertical tracker looks up the reciprocal in its own last clock, so the
-vertical ramp is one clock shorter than the horizontal ones, and its offset,
-rounded to a code, is ready for the last clock of a late horizontal ramp,
-which starts from it. After the two directions are
-blended for both trackers, the seam blend takes one clock of its own, a signed
+vertical ramp is one clock shorter than the horizontal ones. Its offset is
+then ready for the last clock of the horizontal ramps, where a late ramp
+starts from it and every ramp adds it in, so the blend itself needs no
+adder. After the two directions are blended for both trackers, the seam blend takes one clock of its own, a signed
 multiply-add per channel of ``G - F`` (15 bits) by ``w`` (6 bits) into 21
 bits, with the rounding of ``round8`` folded in.
 
@@ -589,6 +589,8 @@ LOOKAHEAD  logic cells  registers  source
 =========  ===========  =========  ===============================================
 32         44,922       7,728      run release-d, ``reports/synth_cells.txt``
 24         48,418       7,498      synthesis of the same RTL at ``LOOKAHEAD=24``
+32         47,049       7,648      release 1.2 RTL with the late start (Blend,
+                                   invariants and output), run trial-g
 =========  ===========  =========  ===============================================
 
 A shorter look-ahead saves 230 registers, but the synthesized logic comes out
@@ -597,8 +599,13 @@ stages, because the stage budget uses the whole latency (``D = 40 - W/2``).
 We did not break the difference down by unit. Above 32 the trigger would
 need data past column 1023 (Stage budget), so no value in the accepted range
 comes nearer 30,000 than 32. The
-look-ahead stays at 32 and the planned size is about 45,000 logic cells,
-about 58,500 placed instances with buffers, ties and the clock tree.
+look-ahead stays at 32 and the planned size is about 47,000 logic cells,
+about 60,000 placed instances with buffers, ties and the clock tree. The late
+start costs 2,127 logic cells and saves 80 registers against release 1.1.
+Synthesized alone, the filter grows by about 500 cells with a comparable
+form of the change. Mapping the whole design at once moves the count by
+thousands of cells between forms that differ in a few gates, so the figure
+above holds for this RTL only.
 
 Outline
 ~~~~~~~

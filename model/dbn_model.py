@@ -357,14 +357,14 @@ def blend(band_h, offset_h, band_v, offset_v, late=None, rule="1.2"):
     """Blended offset.
 
     A band run whose start is no contour becomes a band run only where its
-    end comes into view, so its horizontal ramp starts from round8(Ov).
+    end comes into view, so its horizontal ramp starts from Ov >> 8.
     """
     if rule not in BLEND_RULES:
         raise ValueError("unknown blend rule: %r" % (rule,))
     if band_h and late is not None and rule == "1.2":
         fraction, end_half = late
         offset_h = tuple(256 * a + (e - a) * fraction
-                         for a, e in zip((round8(v) for v in offset_v), end_half))
+                         for a, e in zip((v >> 8 for v in offset_v), end_half))
     if band_h and band_v:
         return tuple((h + v) >> 1 for h, v in zip(offset_h, offset_v))
     if band_h:
