@@ -1,6 +1,7 @@
 {
   "top": "diver_dbn",
   "files": [
+    "rtl/dbn_tables.sv",
     "rtl/dbn_sync.sv",
     "rtl/dbn_reset_sync.sv",
     "rtl/dbn_clock_gate.sv",

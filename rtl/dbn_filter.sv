@@ -5,6 +5,8 @@
 // stalled and dp_valid rises 33 - LOOKAHEAD/2 clocks after the trigger. With
 // cfg_seam_right set, the last 16 output pairs mix in a second horizontal
 // ramp from the seam tracker, weighted up towards the strip's right edge.
+// A horizontal band run that starts at no contour ramps from the vertical
+// offset, so the vertical ramp is a clock shorter than the horizontal ones.
 module dbn_filter #(
   parameter int LOOKAHEAD = 32
 ) (
@@ -98,7 +100,7 @@ module dbn_filter #(
   logic [1:0][4:0] vertical_position;
   logic [1:0][2:0] vertical_position_shift;
   logic [1:0][1:0] vertical_back;
-  logic [1:0][4:0] vertical_mantissa;
+  logic [1:0][13:0] vertical_reciprocal;
   logic [1:0][2:0] vertical_exponent;
   logic [1:0] vertical_full;
   logic [1:0] vertical_boundary;
@@ -126,7 +128,7 @@ module dbn_filter #(
     .position(vertical_position),
     .position_shift(vertical_position_shift),
     .back(vertical_back),
-    .mantissa(vertical_mantissa),
+    .reciprocal(vertical_reciprocal),
     .exponent(vertical_exponent),
     .full(vertical_full),
     .boundary(vertical_boundary),
@@ -185,29 +187,44 @@ module dbn_filter #(
     .seam_band(seam_band)
   );
 
-  // Ramps, stages 3 to 7
-  logic [1:0][2:0][13:0] horizontal_offset;
-  logic [1:0][2:0][13:0] vertical_offset;
-  logic [1:0][2:0][13:0] seam_offset;
+  // Ramps, stages 3 to 7, vertical to 6
+  logic [1:0][2:0][14:0] horizontal_offset;
+  logic [1:0][2:0][14:0] vertical_offset;
+  logic [1:0][2:0][14:0] seam_offset;
+  logic [1:0][2:0][13:0] vertical_only;
+  logic [1:0][2:0][6:0] vertical_level;
+
+  // The vertical offset fits 14 bits, and a late horizontal ramp starts from
+  // it in whole codes, rounded down.
+  for (genvar i = 0; i < 2; i++) begin : g_level
+    for (genvar c = 0; c < 3; c++) begin : g_channel
+      assign vertical_only[i][c] = vertical_offset[i][c][13:0];
+      assign vertical_level[i][c] = 7'($signed(vertical_offset[i][c][13:8]));
+    end
+  end
 
   dbn_ramp_gen #(
     .POSITION_WIDTH(10),
     .EXPONENT_MAX(5),
     .VIEW(LOOKAHEAD),
     .DISTANCE_WIDTH(6),
-    .SHARED_BOUNDARY(1'b1)
+    .SHARED_BOUNDARY(1'b1),
+    .LATE_START(1'b1)
   ) u_ramp_h (
     .clk(pipe_clk),
     .position(ramp_position),
     .position_shift('0),
     .back('0),
     .mantissa(ramp_mantissa),
+    .reciprocal_in('0),
     .exponent(ramp_exponent),
     .full(ramp_full),
     .boundary(ramp_boundary),
     .distance(ramp_distance),
     .start_delta(ramp_start_delta),
     .end_delta(ramp_end_delta),
+    .late_level(vertical_level),
+    .other_offset(vertical_only),
     .offset(horizontal_offset)
   );
 
@@ -217,19 +234,23 @@ module dbn_filter #(
     .EXPONENT_MAX(1),
     .VIEW(LOOKAHEAD),
     .DISTANCE_WIDTH(6),
-    .SHARED_BOUNDARY(1'b1)
+    .SHARED_BOUNDARY(1'b1),
+    .LATE_START(1'b1)
   ) u_ramp_seam (
     .clk(pipe_clk),
     .position(seam_position),
     .position_shift('0),
     .back('0),
     .mantissa(seam_mantissa),
+    .reciprocal_in('0),
     .exponent(seam_exponent),
     .full(seam_full),
     .boundary(seam_boundary),
     .distance(ramp_distance),
     .start_delta(seam_start_delta),
     .end_delta(seam_end_delta),
+    .late_level(vertical_level),
+    .other_offset(vertical_only),
     .offset(seam_offset)
   );
 
@@ -238,19 +259,23 @@ module dbn_filter #(
     .EXPONENT_MAX(7),
     .VIEW(4),
     .DISTANCE_WIDTH(3),
-    .SHARED_BOUNDARY(1'b0)
+    .SHARED_BOUNDARY(1'b0),
+    .SHORT_PRODUCT(1'b1)
   ) u_ramp_v (
     .clk(pipe_clk),
     .position(vertical_position),
     .position_shift(vertical_position_shift),
     .back(vertical_back),
-    .mantissa(vertical_mantissa),
+    .mantissa('0),
+    .reciprocal_in(vertical_reciprocal),
     .exponent(vertical_exponent),
     .full(vertical_full),
     .boundary(vertical_boundary),
     .distance(vertical_distance),
     .start_delta(vertical_start_delta),
     .end_delta(vertical_end_delta),
+    .late_level('0),
+    .other_offset('0),
     .offset(vertical_offset)
   );
 
@@ -282,10 +307,11 @@ module dbn_filter #(
       logic signed [14:0] seam_sum;
       logic signed [14:0] seam_blended;
 
-      // An offset without a band run is zero, so the sum covers the one-sided cases
-      assign sum = 15'($signed(horizontal_offset[i][c])) + 15'($signed(vertical_offset[i][c]));
+      // Both horizontal offsets include the vertical one. An offset without a
+      // band run is zero, so the sum covers the one-sided cases.
+      assign sum = $signed(horizontal_offset[i][c]);
       assign blended = both_pipe[7][i] ? sum >>> 1 : sum;
-      assign seam_sum = 15'($signed(seam_offset[i][c])) + 15'($signed(vertical_offset[i][c]));
+      assign seam_sum = $signed(seam_offset[i][c]);
       assign seam_blended = seam_both_pipe[7][i] ? seam_sum >>> 1 : seam_sum;
 
       // Offsets stay within 30 codes, so both fit 15 bits.

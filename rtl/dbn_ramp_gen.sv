@@ -2,40 +2,41 @@
 // index times the reciprocal of its span gives a fraction, and every channel
 // moves from its start level to its end level by that fraction. When the run's
 // end came into view late, the fraction sets the start level instead, and a
-// table gives the fraction over the last VIEW pixels.
-module dbn_ramp_gen #(
+// table gives the fraction over the last VIEW pixels. With LATE_START, a band
+// run whose start is no contour ramps from late_level instead of 0. With
+// SHORT_PRODUCT, the caller looks the reciprocal up and the ramp is a clock
+// shorter. other_offset is added to the result, which saves the blend an
+// adder.
+module dbn_ramp_gen
+  import dbn_tables::RECIPROCAL;
+#(
   parameter int POSITION_WIDTH = 5,
   parameter int EXPONENT_MAX = 7,
   parameter int VIEW = 4,
   parameter int DISTANCE_WIDTH = 3,
-  parameter bit SHARED_BOUNDARY = 1'b0
+  parameter bit SHARED_BOUNDARY = 1'b0,
+  parameter bit LATE_START = 1'b0,
+  parameter bit SHORT_PRODUCT = 1'b0
 ) (
   input  logic                               clk,
   input  logic [1:0][POSITION_WIDTH-1:0]     position,       // index (position << (position_shift + 1)) + 1,
   input  logic [1:0][2:0]                    position_shift, // or (position << (position_shift + 1)) - 2 back
   input  logic [1:0][1:0]                    back,
   input  logic [1:0][4:0]                    mantissa,       // span length
+  input  logic [1:0][13:0]                   reciprocal_in,  // R[mantissa], with SHORT_PRODUCT
   input  logic [1:0][2:0]                    exponent,
   input  logic [1:0]                         full,           // fraction is 256
   input  logic [1:0]                         boundary,       // end came into view late
   input  logic [1:0][DISTANCE_WIDTH-1:0]     distance,       // end's distance j
   input  logic [1:0][14:0]                   start_delta,    // S / 2 per channel
   input  logic [1:0][14:0]                   end_delta,      // E / 2 per channel
-  output logic [1:0][2:0][13:0]              offset          // signed, 1/256 of a 12-bit code
+  input  logic [1:0][2:0][6:0]               late_level,     // signed, 12-bit codes
+  input  logic [1:0][2:0][13:0]              other_offset,   // signed, 1/256 of a 12-bit code
+  output logic [1:0][2:0][14:0]              offset          // signed, other_offset included
 );
 
   localparam int PRODUCT_WIDTH = EXPONENT_MAX + 15;
   localparam int HEAD_WIDTH = POSITION_WIDTH + 14 < PRODUCT_WIDTH ? POSITION_WIDTH + 14 : PRODUCT_WIDTH;
-
-  // Reciprocal table
-  function automatic logic [32*14-1:0] reciprocal_table();
-    logic [32*14-1:0] table_bits;
-    table_bits = '0;
-    for (int m = 1; m < 32; m++) begin
-      table_bits[m*14 +: 14] = 14'((16384 + m) / (2 * m));
-    end
-    return table_bits;
-  endfunction
 
   // Centre fraction g(VIEW - j, VIEW), indexed by j
   function automatic logic [(VIEW+1)*9-1:0] view_fraction_table();
@@ -53,7 +54,6 @@ module dbn_ramp_gen #(
     return table_bits;
   endfunction
 
-  localparam logic [32*14-1:0] RECIPROCAL = reciprocal_table();
   localparam logic [(VIEW+1)*9-1:0] VIEW_FRACTION = view_fraction_table();
 
   logic [1:0][8:0] fraction;
@@ -90,17 +90,30 @@ module dbn_ramp_gen #(
     // the fraction sits at a fixed place in the product. Below a full
     // fraction the product is under 2^PRODUCT_WIDTH, so the terms may wrap
     // and the sum is still exact.
-    always_ff @(posedge clk) begin
-      position_1 <= position[i];
-      up_1 <= 4'(position_shift[i]) + 4'(EXPONENT_MAX + 1) - 4'(exponent[i]);
-      down_1 <= 3'(EXPONENT_MAX) - exponent[i];
-      back_1 <= back[i];
-      reciprocal <= RECIPROCAL[mantissa[i]*14 +: 14];
-      full_1 <= full[i];
-      boundary_1 <= boundary[i];
-      distance_1 <= distance[i];
-      start_delta_1 <= start_delta[i];
-      end_delta_1 <= end_delta[i];
+    if (SHORT_PRODUCT) begin : g_short
+      assign position_1 = position[i];
+      assign up_1 = 4'(position_shift[i]) + 4'(EXPONENT_MAX + 1) - 4'(exponent[i]);
+      assign down_1 = 3'(EXPONENT_MAX) - exponent[i];
+      assign back_1 = back[i];
+      assign reciprocal = reciprocal_in[i];
+      assign full_1 = full[i];
+      assign boundary_1 = boundary[i];
+      assign distance_1 = distance[i];
+      assign start_delta_1 = start_delta[i];
+      assign end_delta_1 = end_delta[i];
+    end else begin : g_long
+      always_ff @(posedge clk) begin
+        position_1 <= position[i];
+        up_1 <= 4'(position_shift[i]) + 4'(EXPONENT_MAX + 1) - 4'(exponent[i]);
+        down_1 <= 3'(EXPONENT_MAX) - exponent[i];
+        back_1 <= back[i];
+        reciprocal <= RECIPROCAL[mantissa[i]*14 +: 14];
+        full_1 <= full[i];
+        boundary_1 <= boundary[i];
+        distance_1 <= distance[i];
+        start_delta_1 <= start_delta[i];
+        end_delta_1 <= end_delta[i];
+      end
     end
 
     // Head and tail of the index times the reciprocal
@@ -165,18 +178,23 @@ module dbn_ramp_gen #(
   // Start level A and difference B - A, then offset = 256 A + (B - A) g
   for (genvar i = 0; i < 2; i++) begin : g_offset
     logic [8:0] slope;
+    logic late;
     logic [2:0][6:0] start_level;
     logic [2:0][6:0] difference;
 
     always_ff @(posedge clk) begin
       slope <= boundary_3[i] ? VIEW_FRACTION[distance_3[i]*9 +: 9] : fraction[i];
+      late <= LATE_START && start_delta_3[i] == '0 && end_delta_3[i] != '0;
     end
 
     for (genvar c = 0; c < 3; c++) begin : g_channel
       logic signed [4:0] start_step;
       logic signed [4:0] end_step;
       logic signed [7:0] level;
+      logic signed [6:0] final_level;
+      logic signed [6:0] final_difference;
       logic signed [15:0] slope_term;
+      logic signed [15:0] sum;
 
       assign start_step = $signed(start_delta_3[i][c*5 +: 5]);
       assign end_step = $signed(end_delta_3[i][c*5 +: 5]);
@@ -187,14 +205,19 @@ module dbn_ramp_gen #(
         difference[c] <= 7'(8'(2 * end_step) - level);
       end
 
-      // Stage 5. A slope of 256 lands on the end level B = A + (B - A).
-      assign slope_term = $signed(difference[c]) * $signed({8'd0, slope[7:0]});
+      // Stage 5. A late ramp's own start level is 0, so its B - A is E.
+      assign final_level = late ? late_level[i][c] : start_level[c];
+      assign final_difference = late ? 7'(difference[c] - late_level[i][c]) : difference[c];
+
+      // A slope of 256, which no late pixel has, lands on the end level.
+      assign slope_term = final_difference * $signed({8'd0, slope[7:0]});
+      assign sum = slope_term + $signed({final_level[6], final_level, 8'd0}) + 16'($signed(other_offset[i][c]));
 
       always_ff @(posedge clk) begin
         if (slope[8]) begin
-          offset[i][c] <= {6'(difference[c] + start_level[c]), 8'd0};
+          offset[i][c] <= $signed({7'(difference[c] + start_level[c]), 8'd0}) + 15'($signed(other_offset[i][c]));
         end else begin
-          offset[i][c] <= 14'(slope_term + {start_level[c][6], start_level[c], 8'd0});
+          offset[i][c] <= 15'(sum);
         end
       end
     end

@@ -4,7 +4,9 @@
 // its state words, compute the ramp's case and operands alongside the
 // horizontal tracker, and write the next row's words back three clocks later.
 // Guard columns never use their vertical runs, so only output pairs are tracked.
-module dbn_vrun_track #(
+module dbn_vrun_track
+  import dbn_tables::RECIPROCAL;
+#(
   parameter int LOOKAHEAD = 32
 ) (
   input  logic                  clk,
@@ -24,7 +26,7 @@ module dbn_vrun_track #(
   output logic [1:0][4:0]       position,
   output logic [1:0][2:0]       position_shift,
   output logic [1:0][1:0]       back,
-  output logic [1:0][4:0]       mantissa,
+  output logic [1:0][13:0]      reciprocal,
   output logic [1:0][2:0]       exponent,
   output logic [1:0]            full,
   output logic [1:0]            boundary,
@@ -274,7 +276,7 @@ module dbn_vrun_track #(
       position[i] <= count[4:0];
       position_shift[i] <= count[7:5];
       back[i] <= end_late ? 2'(3'd4 - run_distance) : 2'd0;
-      mantissa[i] <= short_run ? {2'd0, length[2:0]} : previous[4:0];
+      reciprocal[i] <= short_run ? RECIPROCAL[length[2:0]*14 +: 14] : RECIPROCAL[previous[4:0]*14 +: 14];
       exponent[i] <= short_run ? 3'd0 : previous[7:5];
       full[i] <= full_fraction;
       boundary[i] <= end_late;

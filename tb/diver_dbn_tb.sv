@@ -10,8 +10,8 @@ module diver_dbn_tb;
   localparam int COLUMNS = 1024;
   localparam int SLOTS = 4;
   localparam int MAX_ROWS = 320;
-  localparam int MAX_IN = 1 << 18;
-  localparam int MAX_OUT = 1 << 18;
+  localparam int MAX_IN = 1 << 19;
+  localparam int MAX_OUT = 1 << 19;
   localparam int MAX_FRAMES = 256;
   localparam int MAX_CASES = 8;
   localparam int QUEUE = 64;
@@ -334,6 +334,10 @@ module diver_dbn_tb;
 
   function automatic bit record_back_to_back(input int c, input int f);
     return record(c, f)[21];
+  endfunction
+
+  function automatic int record_seam_right(input int c, input int f);
+    return int'(record(c, f)[22]);
   endfunction
 
   function automatic int record_bypass(input int c, input int f);
@@ -1095,12 +1099,12 @@ module diver_dbn_tb;
       error($sformatf("read of unmapped or misaligned 0x%03h returns 0x%08h, not 0", address, data));
   endtask
 
-  function automatic logic [31:0] control_value(input int threshold, input int bypass);
-    return {20'd0, 4'(threshold), 7'd0, 1'(bypass)};
+  function automatic logic [31:0] control_value(input int threshold, input int bypass, input int seam_right = 0);
+    return {20'd0, 4'(threshold), 6'd0, 1'(seam_right), 1'(bypass)};
   endfunction
 
-  task automatic write_settings(input int threshold, input int bypass, input int height);
-    apb_write(CONTROL, control_value(threshold, bypass));
+  task automatic write_settings(input int threshold, input int bypass, input int height, input int seam_right = 0);
+    apb_write(CONTROL, control_value(threshold, bypass, seam_right));
     apb_write(HEIGHT, 32'(height));
   endtask
 
@@ -1114,14 +1118,15 @@ module diver_dbn_tb;
     error("COMMIT.BUSY stays high for 128 APB cycles after a commit");
   endtask
 
-  task automatic program_settings(input int threshold, input int bypass, input int height);
-    write_settings(threshold, bypass, height);
+  task automatic program_settings(input int threshold, input int bypass, input int height,
+                                  input int seam_right = 0);
+    write_settings(threshold, bypass, height, seam_right);
     apb_write(COMMIT, 32'd1);
     wait_not_busy();
   endtask
 
   task automatic program_frame(input int c, input int f);
-    program_settings(record_threshold(c, f), record_bypass(c, f), record_height(c, f));
+    program_settings(record_threshold(c, f), record_bypass(c, f), record_height(c, f), record_seam_right(c, f));
   endtask
 
   task automatic check_status(input int expected, input string what);
@@ -1552,6 +1557,29 @@ module diver_dbn_tb;
                       PAIRS + pause_clocks, first_wait));
     wait_drained(20 * line_period);
     check_status(0, "STATUS after the contour frames");
+  endtask
+
+  // seam_right
+
+  // Frames with SEAM_RIGHT set, whose runs end in view inside input columns
+  // 960 to 991, and one with it clear again
+  task automatic test_seam_right();
+    int c;
+    load_case("seam_right", -1, c);
+    watchdog_ns = $realtime + 2.0e6;
+    gap_percent = 3;
+    gap_max = 2;
+    line_blank = 16;
+    for (int f = 0; f < case_frames[c]; f++) begin
+      program_frame(c, f);
+      apb_check(CONTROL, control_value(record_threshold(c, f), record_bypass(c, f), record_seam_right(c, f)),
+                $sformatf("CONTROL committed for seam_right frame %0d", f));
+      void'(expect_frame(c, f));
+      play_frame(c, f);
+      idle_clocks(2400);
+    end
+    wait_drained(100000);
+    check_status(0, "STATUS after the seam_right frames");
   endtask
 
   // resets
@@ -2354,7 +2382,13 @@ module diver_dbn_tb;
       "stalls": test_stalls();
       "settings": test_settings();
       "framing": test_framing();
-      "contours": test_contours();
+      // The seam frames ride on the contours run, as design.json lists no
+      // run of their own.
+      "contours": begin
+        test_contours();
+        test_seam_right();
+      end
+      "seam_right": test_seam_right();
       "resets": test_resets();
       "restarts": test_restarts();
       default: fail_now($sformatf("unknown test %s", test_name));

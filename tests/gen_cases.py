@@ -2,6 +2,7 @@
 """Writes the testbench vectors under tests/cases/ from the reference model."""
 
 import argparse
+import contextlib
 import os
 import random
 import sys
@@ -245,8 +246,31 @@ def transfers(rows, lengths=None, sof=True):
 FLAG_BITS = {"SHORT_LINE": SHORT_LINE, "LONG_LINE": LONG_LINE, "EARLY_SOF": EARLY_SOF, "MISSING_SOF": MISSING_SOF}
 
 
+@contextlib.contextmanager
+def blend_rule(rule, calls=None):
+    """Runs the model under one blend rule, its own for None, and adds the
+    arguments of each filter_rows call, a frame or the part of one, to
+    calls."""
+    # process_stream takes no rule, so filter_rows is swapped for one that
+    # passes it on while the block runs.
+    original = dbn_model.filter_rows
+    chosen = {} if rule is None else {"rule": rule}
+
+    def filter_rows(rows, threshold, bypass, height, lookahead, count, seam_right=0):
+        if calls is not None:
+            calls.append((list(rows), threshold, bypass, height, lookahead, count, seam_right))
+        return original(rows, threshold, bypass, height, lookahead, count, seam_right, **chosen)
+
+    dbn_model.filter_rows = filter_rows
+    try:
+        yield
+    finally:
+        dbn_model.filter_rows = original
+
+
 def run_model(stream, settings):
-    """Settings are (threshold, bypass, height) for each frame in turn."""
+    """Settings are (threshold, bypass, height) or (threshold, bypass,
+    height, seam_right) for each frame in turn."""
     outputs, raised = dbn_model.process_stream(stream, settings)
     flags = 0
     for name in raised:
@@ -350,11 +374,13 @@ def write_hex(path, words, digits):
 def frame_record(in_first, in_count, out_first, out_count, flags, settings, back_to_back):
     """frames.hex, one 124-bit word a chunk: first input transfer [123:100],
     input transfers [99:76], first output transfer [75:52], output transfers
-    [51:28], status flags raised [27:24], back to back [21], bypass [20],
-    threshold [19:16] and height [11:0] of the frame that the chunk opens."""
-    threshold, bypass, height = settings
+    [51:28], status flags raised [27:24], seam right [22], back to back [21],
+    bypass [20], threshold [19:16] and height [11:0] of the frame that the
+    chunk opens."""
+    threshold, bypass, height, seam_right = tuple(settings) + (0,) * (4 - len(settings))
     return ((in_first << 100) | (in_count << 76) | (out_first << 52) | (out_count << 28)
-            | (flags << 24) | (int(back_to_back) << 21) | (bypass << 20) | (threshold << 16) | height)
+            | (flags << 24) | (seam_right << 22) | (int(back_to_back) << 21) | (bypass << 20)
+            | (threshold << 16) | height)
 
 
 def write_case(out_dir, case, outputs, flags, with_input=True):
@@ -474,6 +500,134 @@ def case_contours():
     return case
 
 
+# SEAM_RIGHT on one strip
+
+SEAM_FIRST = 960
+SEAM_BLOCK_ROWS = 6
+RISING, FALLING, MIXED = 1, -1, 0
+
+# (threshold, bypass, height, seam_right), slope and seed of each frame. The
+# frame with SEAM_RIGHT clear repeats the first blocks of frame 0.
+SEAM_RIGHT_FRAMES = [
+    ((15, 0, 30, 1), RISING, 70),
+    ((15, 0, 30, 1), FALLING, 71),
+    ((8, 0, 30, 1), MIXED, 72),
+    ((4, 0, 30, 1), MIXED, 73),
+    ((15, 0, 12, 0), RISING, 70),
+    ((15, 1, 6, 1), FALLING, 74),
+]
+
+# Layouts around the seam columns, one a block in turn
+SEAM_RIGHT_LAYOUTS = ("late after an edge", "late after a contour", "end inside the seam columns", "short runs",
+                      "to the line end")
+
+
+def contour_delta(rng, threshold, slope):
+    """A step of 1 to threshold codes in its largest channel, up for a rising
+    slope, down for a falling one and either way for a mixed one."""
+    sign = slope or rng.choice((-1, 1))
+    size = rng.randint(1, threshold)
+    delta = [sign * rng.randint(0, size) for _ in range(3)]
+    delta[rng.randint(0, 2)] = sign * size
+    return delta
+
+
+def moved(level, delta):
+    """level + delta, each channel turned back where it would leave 40 to
+    980, so that the step keeps its size."""
+    return [v + d if 40 <= v + d <= 980 else v - d for v, d in zip(level, delta)]
+
+
+def contour_step(rng, level, threshold, slope):
+    return moved(level, contour_delta(rng, threshold, slope))
+
+
+def edge_step(rng, level, threshold):
+    size = rng.randint(threshold + 1, threshold + 150)
+    delta = [rng.choice((-1, 1)) * rng.randint(0, size) for _ in range(3)]
+    delta[rng.randint(0, 2)] = rng.choice((-1, 1)) * size
+    return moved(level, delta)
+
+
+def seam_right_row(rng, threshold, slope, layout):
+    """A row of runs with one of SEAM_RIGHT_LAYOUTS at input columns 960 to 991.
+    A run from an edge or a contour at column s (880 to 958) to a contour
+    after column e, 33 or more columns on: with e from 992 to 1022 its end
+    comes into view inside the seam columns for both trackers, and with e
+    from 961 to 991 for the ordinary tracker alone, while the seam tracker
+    sees a run that starts at column 960 and is no longer than the view.
+    Short runs are 1 to 13 long from column 900 to 960 on, and the last
+    layout is a run from a contour to the line end. Random runs of 1 to 40
+    lead up to s and short runs follow e. The row is SEAM_BLOCK_ROWS
+    columns longer than a line, for the shifts of a block, and its pixels
+    are given as levels."""
+    length = COLS + SEAM_BLOCK_ROWS
+    if layout == "short runs":
+        start, end = rng.randint(900, SEAM_FIRST), None
+    elif layout == "to the line end":
+        start, end = rng.randint(900, 990), length
+    elif layout == "end inside the seam columns":
+        end = rng.randint(SEAM_FIRST + 1, SEAM_FIRST + 31)
+        start = rng.randint(880, min(958, end - 33))
+    else:
+        start = rng.randint(880, 958)
+        end = rng.randint(SEAM_FIRST + 32, 1022)
+
+    row = []
+    level = [rng.randint(300, 700) for _ in range(3)]
+    while len(row) < start:
+        if row:
+            level = edge_step(rng, level, threshold) if rng.random() < 0.1 else contour_step(rng, level, threshold, slope)
+        row += [level] * min(rng.randint(1, 40), start - len(row))
+
+    if end is not None:
+        if layout in ("late after an edge", "end inside the seam columns"):
+            level = edge_step(rng, level, threshold)
+        else:
+            level = contour_step(rng, level, threshold, slope)
+        row += [level] * (end + 1 - start)
+        level = contour_step(rng, level, threshold, slope)
+        row += [level] * rng.randint(1, 13)
+
+    while len(row) < length:
+        level = edge_step(rng, level, threshold) if rng.random() < 0.1 else contour_step(rng, level, threshold, slope)
+        row += [level] * rng.randint(1, 13)
+    return row[:length]
+
+
+def seam_right_rows(height, threshold, slope, seed):
+    """Blocks of SEAM_BLOCK_ROWS rows from one row each, the layouts in turn
+    from one that the seed picks. Every row is moved by none or one column
+    from the one before, and a vertical contour step leads into the third
+    and the fifth row, so that rows 1 to 4 of a block lie in a vertical band
+    run."""
+    rng = random.Random(seed)
+    rows = []
+    block = seed
+    while len(rows) < height:
+        row = seam_right_row(rng, threshold, slope, SEAM_RIGHT_LAYOUTS[block % len(SEAM_RIGHT_LAYOUTS)])
+        block += 1
+        shift = 0
+        vertical = [0, 0, 0]
+        for k in range(SEAM_BLOCK_ROWS):
+            if k in (2, 4):
+                vertical = [v + d for v, d in zip(vertical, contour_delta(rng, threshold, slope))]
+            rows.append([rgb(*(c + v for c, v in zip(level, vertical))) for level in row[shift:shift + COLS]])
+            shift += rng.randint(0, 1)
+    return rows[:height]
+
+
+def case_seam_right():
+    case = Case("seam_right")
+    for settings, slope, seed in SEAM_RIGHT_FRAMES:
+        threshold, bypass, height, seam_right = settings
+        rows = seam_right_rows(height, threshold, slope, seed)
+        slope_name = {RISING: "rising", FALLING: "falling", MIXED: "mixed"}[slope]
+        case.add(transfers(rows), settings,
+                 note=f"threshold {threshold}, {slope_name}, SEAM_RIGHT {seam_right}, bypass {bypass}")
+    return case
+
+
 RESET_SETTINGS = {"s1": (6, 0, 6), "s2": (6, 1, 6), "s3": (11, 0, 6), "s4": (2, 0, 5)}
 RESET_FRAMES = 8
 
@@ -486,34 +640,39 @@ def reset_frames():
     return frames
 
 
+def reset_runs(frames):
+    """Model runs of each reset case, one a frame, as (stream, settings). In
+    `resets_defaults` each frame runs at the reset values and is cut by the
+    next frame's sof."""
+    runs = {}
+    for name, settings in RESET_SETTINGS.items():
+        runs["resets" if name == "s1" else f"resets_{name}"] = [(stream, [settings]) for stream in frames]
+    runs["resets_defaults"] = [(stream + frames[0][:1], [DEFAULTS, RESET_SETTINGS["s1"]]) for stream in frames]
+    return runs
+
+
 def reset_cases(out_dir):
     """The same frames under each setting that the reset run can leave in the
-    core. Only the first case carries input.hex. In `resets_defaults` each
-    frame runs at the reset values and is cut by the next frame's sof."""
+    core. Only the first case carries input.hex."""
     frames = reset_frames()
-    for name, settings in RESET_SETTINGS.items():
-        case = Case("resets" if name == "s1" else f"resets_{name}")
-        for i, stream in enumerate(frames):
-            flags = MISSING_SOF if settings[2] < 6 else 0
-            case.add(stream, settings, flags, f"frame {i}")
+    for name, runs in reset_runs(frames).items():
+        case = Case(name)
         outputs = []
         flags = 0
-        for chunk in case.chunks:
-            out, raised = run_model(chunk["stream"], [settings])
-            if raised != chunk["flags"]:
-                sys.exit(f"{case.name}: frame raises {raised:#x}")
+        for i, (stream, settings) in enumerate(runs):
+            out, raised = run_model(stream, settings)
+            if name == "resets_defaults":
+                meant = EARLY_SOF
+                if len(out) != 2 * OUT_PAIRS:
+                    sys.exit(f"{name}: frame {i} gives {len(out)} transfers")
+            else:
+                meant = MISSING_SOF if settings[0][2] < 6 else 0
+            if raised != meant:
+                sys.exit(f"{name}: frame {i} raises {raised:#x}")
+            case.add(frames[i], settings[0], meant, f"frame {i}")
             outputs += out
             flags |= raised
-        write_case(out_dir, case, outputs, flags, with_input=name == "s1")
-    case = Case("resets_defaults")
-    outputs = []
-    for i, stream in enumerate(frames):
-        case.add(stream, DEFAULTS, EARLY_SOF, f"frame {i}")
-        out, raised = run_model(stream + frames[0][:1], [DEFAULTS, RESET_SETTINGS["s1"]])
-        if raised != EARLY_SOF or len(out) != 2 * OUT_PAIRS:
-            sys.exit(f"resets_defaults: frame {i} gives {len(out)} transfers, flags {raised:#x}")
-        outputs += out
-    write_case(out_dir, case, outputs, EARLY_SOF, with_input=False)
+        write_case(out_dir, case, outputs, flags, with_input=name == "resets")
 
 
 # Seam between two strips
@@ -594,20 +753,26 @@ def strip_input(panel, index):
     return [[row[min(max(x, 0), PANEL_COLUMNS - 1)] for x in range(first, first + COLS)] for row in panel]
 
 
+def seam_runs(panel):
+    """Model run of each strip of a panel, as (stream, settings), with
+    SEAM_RIGHT set on all but the last."""
+    height = len(panel)
+    return [(transfers(strip_input(panel, index)), [(SEAM_THRESHOLD, 0, height, int(index < STRIPS - 1))])
+            for index in range(STRIPS)]
+
+
 def seam_case(out_dir):
-    """Each strip of one panel, with SEAM_RIGHT set on all but the last:
-    input_K.hex and expected_K.hex as input.hex and expected.hex of the other
-    cases, bands.hex the checked band rows as {row, first, last} in 12-bit
-    fields with the offsets in two's complement, and counts.hex the height,
-    the threshold and the number of band rows."""
+    """Each strip of one panel: input_K.hex and expected_K.hex as input.hex
+    and expected.hex of the other cases, bands.hex the checked band rows as
+    {row, first, last} in 12-bit fields with the offsets in two's
+    complement, and counts.hex the height, the threshold and the number of
+    band rows."""
     panel, checks = seam_panel(60)
     height = len(panel)
     path = os.path.join(out_dir, "seam")
     os.makedirs(path, exist_ok=True)
-    for index in range(STRIPS):
-        stream = transfers(strip_input(panel, index))
-        settings = (SEAM_THRESHOLD, 0, height, int(index < STRIPS - 1))
-        outputs, flags = run_model(stream, [settings])
+    for index, (stream, settings) in enumerate(seam_runs(panel)):
+        outputs, flags = run_model(stream, settings)
         if flags or len(outputs) != height * OUT_PAIRS:
             sys.exit(f"seam: strip {index} gives {len(outputs)} transfers, flags {flags:#x}")
         write_hex(os.path.join(path, f"input_{index}.hex"), [(s << 61) | (e << 60) | d for s, e, d in stream], 16)
@@ -618,14 +783,116 @@ def seam_case(out_dir):
     print(f"seam: {STRIPS} strips of {height} rows, {len(checks)} band rows")
 
 
+# Outputs moved by a change of blend rule
+
+def model_runs():
+    """Model runs as (case, runs), each run (stream, settings), for every
+    output file that a bench compares with."""
+    for name, builder in BUILDERS.items():
+        case = builder()
+        yield name, [([t for c in case.chunks for t in c["stream"]], frame_settings(case))]
+    yield from reset_runs(reset_frames()).items()
+    for index, run in enumerate(seam_runs(seam_panel(60)[0])):
+        yield f"seam strip {index}", [run]
+
+
+def late_trackers(call, row, column):
+    """Trackers whose band flag came on inside the run at one pixel of a
+    filter_rows call, in a vertical band run: "ordinary", "seam", both or
+    neither. Only these pixels can differ between blend rules."""
+    rows, threshold, bypass, height, lookahead, count, seam_right = call
+    if bypass:
+        return set()
+    band_h, _, hold_h, late_h = dbn_model.horizontal_terms(rows[row], threshold, lookahead, 0, column, column)[0]
+    window = [r[column] for r in rows[:min(height, count + dbn_model.VERTICAL_VIEW)]]
+    band_v, _, hold_v, _ = dbn_model.vertical_terms(window, threshold, height, count)[row]
+    if hold_h or hold_v or not band_v:
+        return set()
+    trackers = set()
+    if band_h and late_h is not None:
+        trackers.add("ordinary")
+    if dbn_model.seam_weight(column, seam_right):
+        band_g, _, _, late_g = dbn_model.horizontal_terms(rows[row], threshold, lookahead, dbn_model.SEAM_START,
+                                                          column, column)[0]
+        if band_g and late_g is not None:
+            trackers.add("seam")
+    return trackers
+
+
+def rule_changes(runs, rule):
+    """Output pixels and channels of the runs that the model's own blend rule
+    gives otherwise than `rule`, the pixels counted by the trackers whose
+    band flag came on inside the run there."""
+    tally = {"outputs": 0, "pixels": 0, "channels": 0, "ordinary": 0, "seam": 0, "both": 0, "other": 0}
+    for stream, settings in runs:
+        calls = []
+        with blend_rule(rule):
+            before, _ = run_model(stream, settings)
+        with blend_rule(None, calls):
+            after, _ = run_model(stream, settings)
+        if len(before) != len(after):
+            sys.exit(f"rule {rule} gives {len(before)} output transfers, the model's rule {len(after)}")
+        tally["outputs"] += 2 * len(after)
+
+        # Output transfer of the first row of each call
+        starts = []
+        first = 0
+        for call in calls:
+            starts.append(first)
+            first += call[5] * OUT_PAIRS
+
+        call_index = 0
+        for index, (old, new) in enumerate(zip(before, after)):
+            if old == new:
+                continue
+            while call_index + 1 < len(calls) and starts[call_index + 1] <= index:
+                call_index += 1
+            row, pair = divmod(index - starts[call_index], OUT_PAIRS)
+            for pixel, (old_pixel, new_pixel) in enumerate(zip(dbn_model.unpack_pair(old[2], 12),
+                                                               dbn_model.unpack_pair(new[2], 12))):
+                moved = sum(a != b for a, b in zip(old_pixel, new_pixel))
+                if not moved:
+                    continue
+                tally["pixels"] += 1
+                tally["channels"] += moved
+                trackers = late_trackers(calls[call_index], row, dbn_model.GUARD_COLUMNS + 2 * pair + pixel)
+                key = "both" if len(trackers) == 2 else trackers.pop() if trackers else "other"
+                tally[key] += 1
+    return tally
+
+
+def compare_rule(rule):
+    columns = ("outputs", "pixels", "channels", "ordinary", "seam", "both", "other")
+    print(f"Output pixels that the model's blend rule moves from rule {rule}")
+    print(f"{'case':<18}" + "".join(f"{c:>10}" for c in columns))
+    total = dict.fromkeys(columns, 0)
+    for name, runs in model_runs():
+        tally = rule_changes(runs, rule)
+        print(f"{name:<18}" + "".join(f"{tally[c]:>10}" for c in columns))
+        for c in columns:
+            total[c] += tally[c]
+    print(f"{'all':<18}" + "".join(f"{total[c]:>10}" for c in columns))
+    print("outputs: output pixels; pixels and channels: those that differ; ordinary, seam, both: moved pixels")
+    print("whose band flag came on inside the run in that tracker, over a vertical band run; other: the rest")
+    if total["other"]:
+        sys.exit(f"{total['other']} pixels differ where no band flag came on inside its run")
+
+
+BUILDERS = {"workload": case_workload, "stalls": case_stalls, "settings": case_settings, "framing": case_framing,
+            "contours": case_contours, "seam_right": case_seam_right}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--compare-rule", metavar="RULE", choices=dbn_model.BLEND_RULES,
+                        help="write nothing, and count per case the outputs that differ from blend rule RULE")
     parser.add_argument("cases", nargs="*", help="case names, all when none are given")
     args = parser.parse_args()
-    builders = {"workload": case_workload, "stalls": case_stalls, "settings": case_settings,
-                "framing": case_framing, "contours": case_contours}
-    for name, builder in builders.items():
+    if args.compare_rule:
+        compare_rule(args.compare_rule)
+        return
+    for name, builder in BUILDERS.items():
         if not args.cases or name in args.cases:
             build(args.out, builder())
     if not args.cases or "resets" in args.cases:
