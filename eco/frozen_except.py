@@ -30,7 +30,9 @@ def main():
     found = re.search(r"^except = \[\n.*?^\]\n", text, re.S | re.M)
     if not found:
         sys.exit(f"{args.config}: no except list")
-    rows = [", ".join(f'"{name}"' for name in names[i:i + 8]) + "," for i in range(0, len(names), 8)]
+    # Escaped brackets in instance names need their backslash escaped in TOML
+    quoted = ['"' + name.replace("\\", "\\\\").replace('"', '\\"') + '"' for name in names]
+    rows = [", ".join(quoted[i:i + 8]) + "," for i in range(0, len(quoted), 8)]
     block = "except = [\n" + "\n".join("  " + row for row in rows) + "\n]\n"
     args.config.write_text(text[:found.start()] + block + text[found.end():])
     print(f"{args.config}: {len(names)} exceptions from {args.report}")
