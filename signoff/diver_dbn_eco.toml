@@ -40,121 +40,136 @@ start = "build/diver_dbn/7_finish.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the banned sg13g2_nand2b_1 and sg13g2_nor2b_1 become their wider drive-2 cells, and where a replacement did not fit in place the legaliser moved it to the nearest free sites, as it did cells that repair sized up; every other start cell keeps its place. make eco_except writes this list from the ECO's instance report"
 except = [
-  "_36785_", "_36862_", "_36866_", "_36899_", "_36900_", "_36902_", "_36908_", "_36912_",
-  "_36949_", "_36972_", "_36977_", "_36996_", "_36998_", "_37059_", "_37068_", "_37076_",
-  "_37110_", "_37197_", "_37590_", "_37646_", "_37736_", "_37922_", "_37956_", "_38019_",
-  "_38113_", "_38127_", "_38130_", "_38196_", "_38204_", "_38210_", "_38213_", "_38347_",
-  "_38353_", "_38372_", "_38435_", "_38443_", "_38483_", "_38536_", "_38658_", "_38716_",
-  "_38717_", "_38863_", "_38994_", "_39090_", "_39102_", "_39161_", "_39190_", "_39241_",
-  "_39417_", "_39479_", "_39499_", "_39532_", "_39597_", "_39603_", "_39618_", "_39775_",
-  "_39872_", "_40032_", "_40052_", "_40136_", "_40141_", "_40144_", "_40178_", "_40181_",
-  "_40201_", "_40226_", "_40227_", "_40266_", "_40669_", "_40684_", "_40715_", "_40776_",
-  "_40851_", "_40856_", "_40956_", "_40977_", "_41050_", "_41150_", "_41194_", "_41203_",
-  "_41241_", "_41267_", "_41280_", "_41281_", "_41289_", "_41372_", "_41428_", "_41440_",
-  "_41465_", "_41468_", "_41471_", "_41569_", "_41612_", "_41705_", "_41723_", "_41801_",
-  "_41883_", "_41896_", "_41897_", "_41937_", "_41944_", "_41950_", "_41967_", "_42023_",
-  "_42054_", "_42088_", "_42187_", "_42250_", "_42294_", "_42300_", "_42319_", "_42331_",
-  "_42373_", "_42394_", "_42447_", "_42450_", "_42468_", "_42470_", "_42486_", "_42495_",
-  "_42502_", "_42514_", "_42540_", "_42565_", "_42593_", "_42723_", "_42727_", "_42742_",
-  "_42747_", "_42832_", "_42833_", "_42908_", "_42910_", "_42927_", "_42929_", "_42996_",
-  "_43065_", "_43082_", "_43126_", "_43261_", "_43262_", "_43287_", "_43331_", "_43409_",
-  "_43428_", "_43473_", "_43571_", "_43745_", "_43780_", "_43871_", "_43873_", "_43979_",
-  "_44116_", "_44214_", "_44233_", "_44250_", "_44278_", "_44340_", "_44350_", "_44365_",
-  "_44384_", "_44411_", "_44424_", "_44425_", "_44690_", "_44726_", "_44847_", "_44858_",
-  "_44871_", "_44872_", "_45066_", "_45224_", "_45229_", "_45230_", "_45239_", "_45347_",
-  "_45353_", "_45356_", "_45383_", "_45388_", "_45397_", "_45443_", "_45446_", "_45463_",
-  "_45469_", "_45483_", "_45486_", "_45513_", "_45518_", "_45578_", "_45595_", "_45731_",
-  "_45775_", "_45778_", "_45797_", "_45798_", "_45854_", "_45866_", "_45940_", "_46023_",
-  "_46040_", "_46067_", "_46072_", "_46081_", "_46106_", "_46123_", "_46138_", "_46175_",
-  "_46211_", "_46281_", "_46344_", "_46420_", "_46432_", "_46502_", "_46597_", "_46641_",
-  "_46663_", "_46671_", "_46693_", "_46723_", "_46731_", "_46740_", "_46794_", "_46795_",
-  "_46804_", "_46859_", "_46889_", "_46918_", "_46919_", "_46928_", "_46953_", "_46975_",
-  "_46983_", "_47012_", "_47022_", "_47084_", "_47093_", "_47118_", "_47121_", "_47123_",
-  "_47127_", "_47131_", "_47135_", "_47138_", "_47144_", "_47149_", "_47166_", "_47173_",
-  "_47175_", "_47195_", "_47205_", "_47242_", "_47258_", "_47275_", "_47300_", "_47309_",
-  "_47386_", "_47540_", "_47638_", "_47708_", "_47739_", "_47778_", "_47831_", "_47933_",
-  "_47966_", "_48010_", "_48034_", "_48035_", "_48607_", "_48609_", "_49513_", "_49524_",
-  "_49527_", "_49532_", "_49637_", "_49641_", "_49645_", "_49654_", "_49662_", "_49878_",
-  "_49881_", "_49882_", "_49886_", "_49888_", "_49894_", "_49921_", "_50082_", "_50088_",
-  "_50096_", "_50105_", "_50115_", "_50119_", "_50217_", "_50218_", "_50291_", "_50360_",
-  "_50370_", "_50397_", "_50415_", "_50423_", "_50441_", "_50454_", "_50457_", "_50485_",
-  "_50537_", "_50557_", "_50566_", "_50570_", "_50574_", "_50590_", "_50632_", "_50688_",
-  "_50707_", "_50713_", "_50732_", "_50830_", "_50845_", "_50847_", "_50849_", "_50850_",
-  "_50851_", "_50861_", "_50873_", "_50882_", "_50912_", "_50917_", "_50925_", "_50927_",
-  "_50943_", "_50955_", "_50961_", "_50980_", "_51030_", "_51034_", "_51054_", "_51057_",
-  "_51080_", "_51081_", "_51111_", "_51119_", "_51149_", "_51158_", "_51164_", "_51201_",
-  "_51216_", "_51217_", "_51231_", "_51232_", "_51234_", "_51303_", "_51317_", "_51325_",
-  "_51361_", "_51408_", "_51437_", "_51470_", "_51582_", "_51593_", "_51626_", "_51654_",
-  "_51658_", "_51664_", "_51675_", "_51695_", "_51698_", "_51699_", "_51735_", "_51738_",
-  "_51739_", "_51743_", "_51745_", "_51746_", "_51749_", "_51752_", "_51788_", "_51789_",
-  "_51790_", "_51804_", "_51826_", "_51837_", "_51859_", "_51870_", "_51873_", "_51887_",
-  "_51943_", "_51946_", "_51967_", "_52036_", "_52039_", "_52040_", "_52045_", "_52049_",
-  "_52061_", "_52062_", "_52075_", "_52083_", "_52111_", "_52113_", "_52118_", "_52137_",
-  "_52167_", "_52168_", "_52169_", "_52172_", "_52173_", "_52174_", "_52230_", "_52304_",
-  "_52318_", "_52332_", "_52353_", "_52357_", "_52361_", "_52377_", "_52385_", "_52389_",
-  "_52409_", "_52413_", "_52417_", "_52421_", "_52425_", "_52437_", "_52441_", "_52445_",
-  "_52449_", "_52457_", "_52473_", "_52477_", "_52481_", "_52497_", "_52501_", "_52509_",
-  "_52513_", "_52525_", "_52537_", "_52541_", "_52545_", "_52553_", "_52569_", "_52573_",
-  "_52581_", "_52597_", "_52601_", "_52609_", "_52613_", "_52617_", "_52621_", "_52625_",
-  "_52661_", "_52665_", "_52708_", "_52744_", "_52745_", "_52752_", "_52823_", "_52850_",
-  "_52933_", "_52960_", "_52982_", "_53030_", "_53122_", "_53249_", "_53267_", "_53359_",
-  "_53410_", "_53429_", "_53452_", "_53506_", "_53531_", "_53631_", "_53745_", "_53788_",
-  "_53823_", "_53868_", "_54015_", "_54175_", "_54176_", "_54268_", "_54286_", "_54304_",
-  "_54358_", "_54379_", "_54485_", "_54582_", "_54684_", "_54953_", "_54967_", "_54988_",
-  "_55085_", "_55127_", "_55138_", "_55180_", "_55267_", "_55296_", "_55352_", "_55398_",
-  "_55447_", "_55583_", "_55628_", "_55691_", "_55705_", "_55727_", "_55742_", "_55833_",
-  "_55849_", "_55902_", "_55909_", "_55910_", "_55931_", "_55940_", "_55956_", "_55967_",
-  "_56002_", "_56035_", "_56124_", "_56148_", "_56205_", "_56350_", "_56504_", "_56544_",
-  "_56552_", "_56604_", "_56616_", "_56743_", "_56971_", "_57038_", "_57077_", "_57277_",
-  "_57278_", "_57318_", "_57356_", "_57397_", "_57468_", "_57534_", "_57588_", "_57604_",
-  "_57625_", "_57637_", "_57664_", "_57673_", "_57686_", "_57711_", "_57728_", "_57811_",
-  "_57831_", "_57834_", "_57836_", "_57838_", "_57883_", "_57893_", "_57909_", "_57914_",
-  "_57953_", "_57957_", "_57982_", "_57987_", "_58048_", "_58063_", "_58064_", "_58066_",
-  "_58088_", "_58152_", "_58278_", "_58308_", "_58382_", "_58435_", "_58538_", "_58557_",
-  "_58594_", "_58633_", "_58656_", "_58744_", "_58748_", "_58757_", "_58774_", "_58776_",
-  "_58782_", "_58838_", "_58879_", "_58911_", "_58921_", "_58940_", "_59040_", "_59088_",
-  "_59095_", "_59132_", "_59134_", "_59139_", "_59174_", "_59183_", "_59189_", "_59200_",
-  "_59207_", "_59274_", "_59404_", "_59405_", "_59425_", "_59470_", "_59484_", "_59491_",
-  "_59493_", "_59503_", "_59791_", "_59843_", "_59857_", "_59922_", "_59940_", "_59982_",
-  "_60032_", "_60086_", "_60122_", "_60159_", "_60163_", "_60206_", "_60218_", "_60219_",
-  "_60237_", "_60266_", "_60290_", "_60291_", "_60292_", "_60304_", "_60323_", "_60324_",
-  "_60325_", "_60341_", "_60346_", "_60385_", "_60414_", "_60415_", "_60554_", "_60684_",
-  "_60726_", "_60727_", "_61045_", "_61058_", "_61081_", "_61100_", "_61149_", "_61200_",
-  "_61308_", "_61498_", "_61503_", "_61584_", "_61727_", "_61839_", "_61841_", "_61845_",
-  "_61846_", "_61851_", "_61955_", "_61982_", "_62032_", "_62033_", "_62035_", "_62036_",
-  "_62071_", "_62162_", "_62328_", "_62332_", "_62575_", "_62577_", "_62587_", "_62706_",
-  "_62908_", "_62932_", "_62996_", "_63328_", "_63331_", "_63341_", "_63348_", "_63351_",
-  "_63398_", "_63403_", "_63422_", "_63478_", "_63526_", "_63539_", "_63783_", "_63835_",
-  "_63896_", "_63971_", "_63986_", "_64024_", "_64060_", "_64076_", "_64135_", "_64144_",
-  "_64190_", "_64202_", "_64207_", "_64218_", "_64237_", "_64332_", "_64351_", "_64382_",
-  "_64475_", "_64564_", "_64623_", "_64704_", "_64759_", "_64760_", "_64768_", "_64812_",
-  "_64924_", "_65065_", "_65122_", "_65171_", "_65173_", "_65206_", "_65221_", "_65222_",
-  "_65249_", "_65292_", "_65344_", "_65357_", "_65367_", "_65523_", "_65565_", "_65589_",
-  "_65610_", "_65613_", "_65622_", "_65687_", "_65703_", "_65715_", "_66033_", "_66045_",
-  "_66107_", "_66238_", "_66492_", "_66648_", "_66665_", "_66670_", "_66680_", "_66751_",
-  "_66829_", "_66841_", "_66866_", "_66887_", "_66889_", "_66919_", "_66946_", "_67010_",
-  "_67012_", "_67097_", "_67118_", "_67173_", "_67185_", "_67188_", "_67210_", "_67247_",
-  "_67293_", "_67324_", "_67327_", "_67349_", "_67351_", "_67392_", "_67402_", "_67404_",
-  "_67455_", "_67471_", "_67475_", "_67536_", "_67565_", "_67569_", "_67733_", "_67926_",
-  "_67953_", "_67988_", "_68062_", "_68067_", "_68088_", "_68089_", "_68112_", "_68123_",
-  "_68158_", "_68163_", "_68172_", "_68195_", "_68198_", "_68199_", "_68205_", "_68206_",
-  "_68220_", "_68228_", "_68372_", "_68490_", "_68555_", "_68599_", "_68639_", "_68672_",
-  "_68935_", "_68978_", "_68995_", "_69061_", "_69083_", "_69102_", "_69118_", "_69140_",
-  "_69143_", "_69144_", "_69157_", "_69275_", "_69332_", "_69349_", "_69448_", "_69464_",
-  "_69466_", "_69469_", "_69471_", "_69526_", "_69590_", "_69594_", "_69651_", "_69679_",
-  "_69680_", "_69687_", "_69708_", "_69759_", "_69861_", "_69868_", "_69925_", "_69931_",
-  "_70003_", "_70027_", "_70030_", "_70091_", "_70100_", "_70104_", "_70225_", "_70347_",
-  "_70356_", "_70383_", "_70404_", "_70405_", "_70493_", "_70570_", "_70629_", "_70689_",
-  "_70718_", "_70720_", "_70756_", "_70771_", "_70831_", "_70847_", "_70863_", "_70874_",
-  "_70981_", "_71027_", "_71031_", "_71045_", "_71073_", "_71111_", "_71214_", "_71287_",
-  "_71307_", "_71456_", "_71459_", "_71464_", "_71495_", "_71530_", "_71537_", "_71540_",
-  "_71582_", "_71600_", "_71638_", "_71650_", "_71739_", "_71769_", "_71780_", "_71942_",
-  "_71993_", "_72032_", "_72054_", "_72069_", "_72160_", "_72161_", "_72266_", "_72366_",
-  "_72375_", "_72388_", "_72404_", "_72415_", "_72511_", "_72527_", "_72557_", "_72589_",
-  "_72735_", "_72839_", "_72852_", "_72866_", "_72977_", "_72988_", "_73033_", "_73039_",
-  "_73061_", "_73068_", "_73092_", "_73205_", "_73216_", "_73243_", "_73290_", "_73339_",
-  "_73382_", "_73437_", "_73449_", "_73561_", "_73562_", "_73575_", "_73720_", "_73823_",
-  "_73834_", "place20758", "place23603",
+  "_38903_", "_38918_", "_39042_", "_39061_", "_39168_", "_39176_", "_39314_", "_39537_",
+  "_39584_", "_39585_", "_39648_", "_39671_", "_39859_", "_39861_", "_39872_", "_39905_",
+  "_39909_", "_39943_", "_39983_", "_40161_", "_40392_", "_40415_", "_40456_", "_40545_",
+  "_40552_", "_40564_", "_40684_", "_40725_", "_40793_", "_40829_", "_40868_", "_40869_",
+  "_40969_", "_40970_", "_40972_", "_40988_", "_41051_", "_41152_", "_41357_", "_41401_",
+  "_41433_", "_41752_", "_41933_", "_41952_", "_41963_", "_41964_", "_42250_", "_42285_",
+  "_42307_", "_42316_", "_42334_", "_42337_", "_42461_", "_42513_", "_42519_", "_42707_",
+  "_42736_", "_42749_", "_42826_", "_42959_", "_43161_", "_43208_", "_43237_", "_43299_",
+  "_43300_", "_43317_", "_43332_", "_43358_", "_43362_", "_43363_", "_43432_", "_43466_",
+  "_43483_", "_43657_", "_43666_", "_43672_", "_43798_", "_43849_", "_43988_", "_44012_",
+  "_44021_", "_44040_", "_44132_", "_44144_", "_44182_", "_44241_", "_44350_", "_44355_",
+  "_44403_", "_44461_", "_44591_", "_44640_", "_44669_", "_44676_", "_44686_", "_44721_",
+  "_44738_", "_44786_", "_44879_", "_44919_", "_44920_", "_45040_", "_45050_", "_45312_",
+  "_45347_", "_45350_", "_45354_", "_45483_", "_45570_", "_45590_", "_45594_", "_45602_",
+  "_45625_", "_45629_", "_45630_", "_45756_", "_45757_", "_45758_", "_45785_", "_45952_",
+  "_46131_", "_46173_", "_46221_", "_46309_", "_46380_", "_46433_", "_46502_", "_46528_",
+  "_46542_", "_46557_", "_46560_", "_46562_", "_46709_", "_46777_", "_46860_", "_46920_",
+  "_46928_", "_46944_", "_47002_", "_47035_", "_47042_", "_47407_", "_47588_", "_47651_",
+  "_47665_", "_47721_", "_47733_", "_47767_", "_47837_", "_47861_", "_47865_", "_47923_",
+  "_47935_", "_47972_", "_48026_", "_48127_", "_48162_", "_48223_", "_48259_", "_48336_",
+  "_48361_", "_48403_", "_48467_", "_48645_", "_48688_", "_48729_", "_48795_", "_48797_",
+  "_48799_", "_48805_", "_48826_", "_48983_", "_49071_", "_49101_", "_49117_", "_49289_",
+  "_49315_", "_49319_", "_49453_", "_49492_", "_49560_", "_49592_", "_49599_", "_49615_",
+  "_49639_", "_49663_", "_49743_", "_49749_", "_49766_", "_49774_", "_49783_", "_49796_",
+  "_49797_", "_49805_", "_49850_", "_49853_", "_49959_", "_50107_", "_50336_", "_50352_",
+  "_50418_", "_50528_", "_50546_", "_50638_", "_50686_", "_50754_", "_50767_", "_50912_",
+  "_50988_", "_50989_", "_51012_", "_51027_", "_51028_", "_51074_", "_51081_", "_51124_",
+  "_51134_", "_51187_", "_51190_", "_51197_", "_51266_", "_51313_", "_51476_", "_51584_",
+  "_51679_", "_51729_", "_51752_", "_51758_", "_51795_", "_51806_", "_51834_", "_51840_",
+  "_51871_", "_51878_", "_51880_", "_51898_", "_51922_", "_52016_", "_52065_", "_52121_",
+  "_52254_", "_52292_", "_52321_", "_52486_", "_52496_", "_52505_", "_52520_", "_52533_",
+  "_52551_", "_52552_", "_52592_", "_52595_", "_52622_", "_52636_", "_52706_", "_52770_",
+  "_52803_", "_52859_", "_52933_", "_53013_", "_53021_", "_53082_", "_53092_", "_53142_",
+  "_53152_", "_53182_", "_53212_", "_53242_", "_53272_", "_53302_", "_53352_", "_53392_",
+  "_53442_", "_53482_", "_53499_", "_53539_", "_53547_", "_53551_", "_53563_", "_53567_",
+  "_53571_", "_53575_", "_53578_", "_53580_", "_53604_", "_53651_", "_53662_", "_53663_",
+  "_53690_", "_53712_", "_53728_", "_53875_", "_53893_", "_53919_", "_53955_", "_54012_",
+  "_54081_", "_54089_", "_54101_", "_54107_", "_54119_", "_54131_", "_54217_", "_54257_",
+  "_54275_", "_54300_", "_54306_", "_54392_", "_54674_", "_54685_", "_54701_", "_54713_",
+  "_54723_", "_54738_", "_54743_", "_54759_", "_54771_", "_54799_", "_54874_", "_54876_",
+  "_54918_", "_54933_", "_54959_", "_55785_", "_55857_", "_55865_", "_55976_", "_56045_",
+  "_56051_", "_56058_", "_56103_", "_56191_", "_56228_", "_56311_", "_56362_", "_56399_",
+  "_56419_", "_56451_", "_56453_", "_56491_", "_56492_", "_56499_", "_56721_", "_56781_",
+  "_56792_", "_56836_", "_56841_", "_56873_", "_56874_", "_56882_", "_56890_", "_56894_",
+  "_56898_", "_56906_", "_56918_", "_56922_", "_56926_", "_56930_", "_56934_", "_56938_",
+  "_56942_", "_56950_", "_56954_", "_56958_", "_56962_", "_56970_", "_56978_", "_56986_",
+  "_56990_", "_56998_", "_57002_", "_57006_", "_57010_", "_57014_", "_57026_", "_57030_",
+  "_57034_", "_57038_", "_57042_", "_57046_", "_57054_", "_57058_", "_57062_", "_57066_",
+  "_57070_", "_57074_", "_57078_", "_57082_", "_57086_", "_57094_", "_57098_", "_57102_",
+  "_57106_", "_57110_", "_57126_", "_57130_", "_57134_", "_57142_", "_57146_", "_57150_",
+  "_57154_", "_57240_", "_57329_", "_57351_", "_57399_", "_57467_", "_57571_", "_57589_",
+  "_57616_", "_57622_", "_57630_", "_57640_", "_57649_", "_57653_", "_57671_", "_57770_",
+  "_57788_", "_57794_", "_57887_", "_57899_", "_57908_", "_57911_", "_57924_", "_57941_",
+  "_57951_", "_57955_", "_57966_", "_57979_", "_58051_", "_58079_", "_58124_", "_58188_",
+  "_58193_", "_58197_", "_58199_", "_58205_", "_58209_", "_58229_", "_58235_", "_58239_",
+  "_58240_", "_58255_", "_58297_", "_58301_", "_58312_", "_58314_", "_58315_", "_58316_",
+  "_58324_", "_58325_", "_58346_", "_58353_", "_58354_", "_58360_", "_58361_", "_58366_",
+  "_58374_", "_58387_", "_58388_", "_58397_", "_58398_", "_58421_", "_58484_", "_58488_",
+  "_58534_", "_58536_", "_58539_", "_58547_", "_58549_", "_58563_", "_58566_", "_58568_",
+  "_58569_", "_58584_", "_58611_", "_58612_", "_58613_", "_58620_", "_58623_", "_58636_",
+  "_58637_", "_58651_", "_58681_", "_58716_", "_58719_", "_58731_", "_58751_", "_58788_",
+  "_58806_", "_58812_", "_58820_", "_58885_", "_58890_", "_58904_", "_58923_", "_58928_",
+  "_58933_", "_59046_", "_59061_", "_59081_", "_59082_", "_59119_", "_59157_", "_59160_",
+  "_59272_", "_59279_", "_59397_", "_59441_", "_59565_", "_59625_", "_59688_", "_59708_",
+  "_59709_", "_59717_", "_59743_", "_59758_", "_59784_", "_59786_", "_59788_", "_59789_",
+  "_59844_", "_59848_", "_59875_", "_59882_", "_59908_", "_59921_", "_59929_", "_60030_",
+  "_60034_", "_60040_", "_60042_", "_60085_", "_60128_", "_60197_", "_60235_", "_60241_",
+  "_60247_", "_60269_", "_60315_", "_60448_", "_60600_", "_60614_", "_60629_", "_60744_",
+  "_60752_", "_60763_", "_60782_", "_60790_", "_60837_", "_60838_", "_60846_", "_60860_",
+  "_60954_", "_60983_", "_60999_", "_61011_", "_61095_", "_61132_", "_61152_", "_61169_",
+  "_61292_", "_61300_", "_61316_", "_61385_", "_61421_", "_61431_", "_61485_", "_61507_",
+  "_61543_", "_61614_", "_61688_", "_61751_", "_61805_", "_61817_", "_61837_", "_61845_",
+  "_61849_", "_61868_", "_61993_", "_62029_", "_62038_", "_62040_", "_62091_", "_62146_",
+  "_62220_", "_62244_", "_62248_", "_62291_", "_62558_", "_62559_", "_62565_", "_62662_",
+  "_62714_", "_62738_", "_62752_", "_62774_", "_62780_", "_62782_", "_62783_", "_62786_",
+  "_62787_", "_62788_", "_62789_", "_62798_", "_62806_", "_62838_", "_62856_", "_62858_",
+  "_62873_", "_62882_", "_62899_", "_62905_", "_62922_", "_62963_", "_62979_", "_63010_",
+  "_63020_", "_63054_", "_63065_", "_63098_", "_63142_", "_63162_", "_63196_", "_63225_",
+  "_63268_", "_63338_", "_63415_", "_63536_", "_63571_", "_63584_", "_63623_", "_63661_",
+  "_63714_", "_63715_", "_63716_", "_63741_", "_63813_", "_63817_", "_63819_", "_63820_",
+  "_63861_", "_63869_", "_63883_", "_63919_", "_63933_", "_63935_", "_63947_", "_63959_",
+  "_64019_", "_64069_", "_64090_", "_64091_", "_64098_", "_64134_", "_64167_", "_64193_",
+  "_64204_", "_64208_", "_64215_", "_64216_", "_64220_", "_64277_", "_64290_", "_64297_",
+  "_64307_", "_64308_", "_64320_", "_64321_", "_64334_", "_64335_", "_64343_", "_64384_",
+  "_64486_", "_64578_", "_64614_", "_64652_", "_64669_", "_64680_", "_64718_", "_64876_",
+  "_64893_", "_64915_", "_65039_", "_65057_", "_65100_", "_65125_", "_65214_", "_65217_",
+  "_65257_", "_65301_", "_65322_", "_65396_", "_65411_", "_65418_", "_65436_", "_65537_",
+  "_65550_", "_65688_", "_65699_", "_65740_", "_65783_", "_65789_", "_65795_", "_65804_",
+  "_65834_", "_65872_", "_65893_", "_65900_", "_65901_", "_65916_", "_65954_", "_65963_",
+  "_65975_", "_66015_", "_66026_", "_66052_", "_66131_", "_66243_", "_66512_", "_66513_",
+  "_66540_", "_66660_", "_66674_", "_66693_", "_66720_", "_66922_", "_66991_", "_67044_",
+  "_67085_", "_67141_", "_67358_", "_67402_", "_67559_", "_67703_", "_67803_", "_67832_",
+  "_67900_", "_67927_", "_68020_", "_68036_", "_68046_", "_68068_", "_68083_", "_68136_",
+  "_68152_", "_68224_", "_68252_", "_68270_", "_68286_", "_68287_", "_68302_", "_68309_",
+  "_68310_", "_68318_", "_68684_", "_68689_", "_68868_", "_68888_", "_68958_", "_68962_",
+  "_68963_", "_68965_", "_68974_", "_68985_", "_69014_", "_69062_", "_69095_", "_69096_",
+  "_69098_", "_69099_", "_69126_", "_69207_", "_69228_", "_69428_", "_69431_", "_69493_",
+  "_69515_", "_69516_", "_69565_", "_69599_", "_69650_", "_69651_", "_69663_", "_69689_",
+  "_69715_", "_69755_", "_69757_", "_69810_", "_69822_", "_69852_", "_69864_", "_69867_",
+  "_69923_", "_69956_", "_70182_", "_70225_", "_70228_", "_70282_", "_70292_", "_70312_",
+  "_70325_", "_70353_", "_70409_", "_70431_", "_70449_", "_70474_", "_70478_", "_70534_",
+  "_70535_", "_70547_", "_70548_", "_70558_", "_70583_", "_70608_", "_70643_", "_70653_",
+  "_70676_", "_70780_", "_70839_", "_70846_", "_70922_", "_71012_", "_71053_", "_71072_",
+  "_71124_", "_71129_", "_71218_", "_71247_", "_71249_", "_71250_", "_71258_", "_71277_",
+  "_71288_", "_71300_", "_71325_", "_71397_", "_71498_", "_71538_", "_71539_", "_71611_",
+  "_71615_", "_71653_", "_71666_", "_71712_", "_71734_", "_71938_", "_71984_", "_71999_",
+  "_72061_", "_72207_", "_72232_", "_72266_", "_72301_", "_72361_", "_72382_", "_72428_",
+  "_72446_", "_72464_", "_72475_", "_72486_", "_72508_", "_72528_", "_72541_", "_72551_",
+  "_72575_", "_72603_", "_72625_", "_72629_", "_72634_", "_72666_", "_72685_", "_72686_",
+  "_72699_", "_72709_", "_72777_", "_72785_", "_72797_", "_72850_", "_72852_", "_72955_",
+  "_72978_", "_73095_", "_73109_", "_73215_", "_73216_", "_73240_", "_73258_", "_73267_",
+  "_73275_", "_73303_", "_73305_", "_73326_", "_73468_", "_73472_", "_73473_", "_73478_",
+  "_73484_", "_73529_", "_73533_", "_73650_", "_73703_", "_73705_", "_73831_", "_73989_",
+  "_74005_", "_74061_", "_74108_", "_74110_", "_74157_", "_74159_", "_74174_", "_74191_",
+  "_74208_", "_74239_", "_74247_", "_74254_", "_74277_", "_74293_", "_74335_", "_74382_",
+  "_74386_", "_74494_", "_74496_", "_74534_", "_74542_", "_74548_", "_74564_", "_74567_",
+  "_74594_", "_74655_", "_74683_", "_74719_", "_74721_", "_74731_", "_74815_", "_74932_",
+  "_75028_", "_75038_", "_75049_", "_75069_", "_75090_", "_75101_", "_75119_", "_75124_",
+  "_75146_", "_75168_", "_75186_", "_75209_", "_75246_", "_75254_", "_75278_", "_75411_",
+  "_75433_", "_75443_", "_75454_", "_75485_", "_75584_", "_75628_", "_75666_", "_75672_",
+  "_75862_", "_75883_", "_75924_", "_75950_", "_75951_", "_76014_", "_76016_", "_76180_",
+  "_76265_", "_76283_", "_76335_", "_76336_", "_76337_", "_76381_", "_76382_", "_76388_",
+  "_76417_", "_76445_", "_76447_", "_76449_", "_76451_", "_76473_", "_76479_", "_76483_",
+  "_76495_", "_76512_", "_76525_", "_76529_", "_76621_", "_76704_", "_76721_", "_76753_",
+  "_76762_", "_76796_", "_76799_", "_76801_", "_76808_", "_76860_", "_76869_", "_76879_",
+  "_77126_", "_77301_", "_77306_", "_77326_", "_77425_", "_77430_", "_77431_", "_77453_",
+  "_77460_", "_77461_", "_77463_", "_77506_", "_77525_", "_77538_", "_77552_", "_77581_",
+  "_77607_", "_77692_", "_77733_", "_77764_", "_77779_", "_77784_", "_77810_", "_77880_",
+  "_77899_", "_77923_", "_77950_", "_77951_", "_78052_", "_78113_", "_78119_", "_78130_",
+  "_78152_", "_78172_", "_78239_", "place25608", "place26075", "place26085", "rebuffer30804", "u_in_port.input_word\\[22\\]$_DFF_P_",
 ]
 
 [[mode]]
