@@ -371,6 +371,36 @@ purpose.
      - 0
      - 1,059,218
      - 57,930
+   * - trial-g: the late start's RTL (form o) through routing, work folder
+     - 686ef2a
+     - routed, extracted (before the timing ECO)
+     - +0.056
+     - 0
+     - -0.238 (before repair)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - release-g, release 1.2: whole sign-off run from a clean clone, release kit (SIGNOFF PASS)
+     - 6fd498d
+     - routed, ECO, extracted
+     - +0.047
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 1,092,719
+     - 62,186
+   * - release-g-eco, release 1.2: kit-update ECO, updated kit (SIGNOFF PASS at 57405dc)
+     - 6fd498d; sign-off at 57405dc
+     - kit-update ECO, extracted with the raised rules
+     - +0.044
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 1,100,720
+     - 62,201
 
 Records
 -------
@@ -403,3 +433,7 @@ Records
   the kit-update ECO's routing stalled (the route guides), the clock report's
   typical corner, the ECO's setup sizing, and run release-f with both
   sign-offs, ``make release`` and the figures against release 1.0.
+* `2026-12-27-release-g.rst <2026-12-27-release-g.rst>`_: release 1.2, the
+  late start that removes the blend's step, the RTL forms tried for area and
+  timing, run trial-g, and run release-g with both sign-offs, ``make
+  release`` and the figures against release 1.1.

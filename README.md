@@ -11,132 +11,156 @@ continuously (`CONTROL.SEAM_RIGHT`). The block is implemented on IHP SG13G2 at
 that bans three cells and raises wire capacitance by 12%, as an ECO on the
 routed database.
 
-![Layout after the kit-update ECO, run release-f](runs/2026-12-27-release-f-eco-finish.png)
+![Layout after the kit-update ECO, run release-g](runs/2026-12-27-release-g-eco-finish.png)
 
 ## Status
 
-**Release 1.1 is commit 4a4f840** (tag `release-1.1`): commit 13f37eb with
-the files that its whole sign-off run generated. It is the same RTL as
-release 1.0 in a die derived at the specification's 53% starting
-utilization, with the input port's ready cone held at the west pins and
-each clock gate copied for the macro channels. `make signoff THREADS=12`
-ran from a clean clone with an empty build folder (run release-f, record
-`runs/2026-12-27-release-f.rst`): the flow and the release kit's half at
-70a25ac, and the kit-update half again at 13f37eb after its first ECO had
-missed setup by 0.015 ns; the commits between change neither the flow nor
-the release kit's sign-off. Both sign-offs ended `SIGNOFF PASS`: the release
-kit's with 29 checks passed, the kit-update ECO's with 31. At 4a4f840, with
-a clean checkout, `make release` ended `SIGNOFF PASS` on the release kit (30
-passed, the record check included) and on the updated kit (32 passed). The
-project's own checks passed on both databases, and `signoff/pending` is
-empty.
+**Release 1.2 is commit 52d0705**: the files that its whole sign-off run
+generated, on commit 57405dc. It changes the blend: a horizontal band
+run that starts at no contour now ramps from the vertical offset, so the
+offset no longer steps where such a run's end comes into view (design review
+V1 and V2; plan, Blend, invariants and output). `make signoff THREADS=12`
+ran from a clean clone of 6fd498d with an empty build folder (run
+release-g, record `runs/2026-12-27-release-g.rst`). The release kit's
+sign-off ended `SIGNOFF PASS` with 29 checks passed. The kit update's
+sign-off refused its configuration, because the generator of the frozen
+exceptions wrote an instance name with escaped brackets unescaped into the
+TOML; the generator was fixed (57405dc), the exceptions written again and
+the kit update's sign-off run again on the same ECO database: `SIGNOFF PASS` with 31 checks passed.
+So run release-g is one commit end to end for the flow, the databases and
+the release kit, but not for the kit update's sign-off. `make release` on
+both configurations at 52d0705 had not finished when this was written.
 
-**Release 1.0 is commit f6ba76a** (run release-d, record
-`runs/2026-12-26-release-d.rst`), the first outline, which started at
-57.2% utilization against the specification's 53%. Its commit and its
-records are unchanged.
+The repository carries no tags; a release is named by its commit.
+
+| release | commit | run and record | sign-off |
+|---|---|---|---|
+| 1.2 | 52d0705 | release-g, `runs/2026-12-27-release-g.rst` | release kit PASS (29), updated kit PASS (31); `make release` not finished when written |
+| 1.1 | 4a4f840 | release-f, `runs/2026-12-27-release-f.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32) |
+| 1.0 | f6ba76a | release-d, `runs/2026-12-26-release-d.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32); the first outline, at 57.2% starting utilization |
 
 ## Targets and results
 
 The block is one level, so its own timing is its flat timing. Figures are
-from sign-off's reports of run release-f: the release kit's sign-off, and
+from sign-off's reports of run release-g: the release kit's sign-off, and
 the kit-update ECO's sign-off of the same database on the updated kit.
-Slack is in ns; the record gives release 1.0's figures beside them.
+Slack is in ns; the record gives release 1.1's figures beside them.
 
 | target | limit | release kit | updated kit (ECO) |
 |---|---|---|---|
-| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.269 ns setup | +0.204 ns setup |
-| hold, every corner and mode | 0.05 ns uncertainty | +0.089 ns (fast corner) | +0.079 ns (fast corner) |
-| port registers near the mean clock arrival | 0.5 ns | 0.359 ns | 0.362 ns |
-| clock slew | 150 ps at typical | 54 ps | 58 ps |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits, fanout 8 | met; worst slew 0.5933 ns of 0.5952 on an SRAM address pin, worst SRAM output load 41.3 fF of 64 | met; worst slew 0.5885 ns of 0.5952, worst SRAM output load 45.3 fF of 64 |
-| netlist against RTL (`rtl`) | every register and output matched | 7,811 registers, all 110 outputs and 3,120 SRAM inputs matched | all matched |
+| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.047 ns setup | +0.044 ns setup |
+| hold, every corner and mode | 0.05 ns uncertainty | +0.041 ns (fast corner) | +0.016 ns (fast corner) |
+| port registers near the mean clock arrival | 0.5 ns | 0.354 ns | 0.350 ns |
+| clock slew | 150 ps at typical | 44 ps | 48 ps |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits, fanout 8; every net 5% inside (flow's aim) | met; worst slew 0.5158 ns of 0.5952 on an SRAM address pin (13% inside), worst SRAM output load 42.8 fF of 64 | met; worst slew 0.5161 ns of 0.5952 on an SRAM enable pin (13% inside), worst SRAM output load 47.6 fF of 64 |
+| netlist against RTL (`rtl`) | every register and output matched | 7,733 registers, all 110 outputs and 3,120 SRAM inputs matched | all matched |
 | throughput | at least 236 Mpixel/s | 236.13 Mpixel/s (bench `workload`) | same RTL |
 | latency | at most 4 lines + 40 clocks, fixed | 4 lines + 40 clocks, spread 0 | same RTL |
-| size | about 30,000 cells (locked limit 60,000); planned about 45,000 logic cells with the seam rule (design plan) | 44,922 logic cells synthesized, 57,917 placed | 57,930 placed |
-| outline | 3:2, 53% starting utilization within one point (die 4,495,000 to 4,667,000 um2) | 2,619.84 x 1,746.36 um (4,575,184 um2); starting 53.1%, placed 54.5%, final 57.2% | unchanged (frozen check) |
+| size | about 30,000 cells (locked limit 60,000); planned about 47,000 logic cells with the seam rule and the late start (design plan) | 47,049 logic cells synthesized, 62,186 placed | 62,201 placed |
+| outline | 3:2, 53% starting utilization within one point (die 4,495,000 to 4,667,000 um2) | 2,619.84 x 1,746.36 um (4,575,184 um2), as release 1.1; starting 53.5%, placed 55.2%, final 58.1% | unchanged (frozen check) |
 | layers | signals Metal2 to Metal5, supplies on TopMetal1, nothing on TopMetal2 | met | met |
-| static IR drop | 3% per rail | 0.10% | 0.10% |
-| power | none set | 126.8 mW at typical on `workload` | 127.9 mW |
+| static IR drop | 3% per rail | 0.11% | 0.12% |
+| power | none set | 127.0 mW at typical on `workload` | 128.1 mW |
 | DRC and LVS | clean | 0 DRC, LVS clean | 0 DRC, LVS clean |
-| banned cells | none after the kit update | not applicable | 0 left; 1,551 instances changed (1,533 replaced, 5 sized, 8 buffers for slew, 5 antenna diodes), 915 start cells moved, 4,215 nets rerouted (sign-off's count) |
+| banned cells | none after the kit update | not applicable | 0 left; 1,695 instances changed (1,661 replaced, 20 sized, 10 buffers for slew, 1 for hold, 4 antenna diodes), 1,040 start cells moved, 4,167 nets rerouted (the ECO stage's count) |
 | sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
 The starting utilization is the floorplan stage's (cells, scan growth, ties
 and macros over the core), placed is after placement, and final is
 sign-off's after the tree, repair and routing. By the project's clock report
-on the release kit's final database, skew on `clk` is 0.599, 0.373 and
-0.258 ns at the slow, typical and fast corners (release 1.0: 1.70 ns slow,
-0.82 ns fast), with mean arrivals of 2.96, 1.88 and 1.30 ns; the tree took
-822 hold buffers (1,642 in release 1.0). The 12% of the kit update costs
-0.195 ns of setup at the slow corner before the ECO (`make kit_margin`),
-leaving +0.074 ns, against 0.470 ns and -0.360 ns on release 1.0.
+on the release kit's final database, skew on `clk` is 0.742, 0.508 and
+0.363 ns at the slow, typical and fast corners (release 1.1: 0.599, 0.373
+and 0.258), with mean arrivals of 3.56, 2.27 and 1.55 ns; the flow added
+1,109 hold buffers (822 in release 1.1). The 12% of the kit update costs
+0.018 ns of setup at the slow corner on the worst path before the ECO
+(`make kit_margin`), leaving +0.029 ns.
 
 Open points:
 
-* Skew on `clk` is 0.60 ns at the slow corner on both kits, against the
-  aim of 0.4 ns. The vertical state SRAMs hang on the ungated tree and
-  arrive 0.10 to 0.35 ns after their capture flops, outside the 0.1 ns aim,
-  one line buffer 2 odd capture flop arrives 0.32 ns after its SRAM, and the
-  registers on port paths sit 0.359 ns (release kit) and 0.362 ns (updated
-  kit) from the mean, inside sign-off's 0.5 ns but over the 0.35 ns aimed
-  at (record `runs/2026-12-26-release-e.rst`).
-* The worst slew on the release kit is 0.5933 ns of 0.5952 on
-  `u_line_buffers.u_lb2_even.u_macro/A_ADDR[5]` at the slow corner (2 ps);
-  the flow buffers only nets over a limit, so nets near one stay as they
-  are.
+* Setup at the slow corner is +0.047 ns on the release kit (release 1.1:
+  +0.269 ns). The worst path is the state SRAM `u_vs_odd`'s read data to
+  `u_filter.u_vrun.state_1`: in this run's tree the vertical state SRAMs'
+  clocks arrive 0.16 to 0.43 ns after their capture flops at the slow corner
+  (release 1.1: 0.10 to 0.35 ns), and the kit-update ECO's sizing finds no
+  larger drive on that path. The margin still covers the kit update's loss
+  on it (0.018 ns by `make kit_margin`).
+* Hold at the fast corner is +0.041 ns on the release kit and +0.016 ns on
+  the updated kit, thinner than release 1.1's +0.089 and +0.079 ns. The
+  ECO stage repairs hold to 0.09 ns by its own timing and read +0.075 ns
+  after its routing, and the kit-update ECO to 0.05 ns by its own timing;
+  sign-off reads less, on `u_filter.u_vrun.found_window[30]` to
+  `found_1[0]` (release kit) and on `end_delta_window[433]` to the scan
+  input of `u_filter.stage_eol[0]` (updated kit).
+* Skew on `clk` is 0.74 ns at the slow corner against the aim of 0.4 ns
+  (release 1.1: 0.60 ns). One line buffer 2 capture flop arrives 0.35 ns
+  after its SRAM, and the registers on port paths sit 0.354 ns from the
+  mean, inside sign-off's 0.5 ns but over the 0.35 ns aimed at.
+* The vertical counterpart of the late start is not built. Where a vertical
+  run that did not start at a contour becomes a band run four rows before
+  its end, the offset steps between two rows by about half of `|Oh - Ov|`
+  (17 codes at `T = 15`, a strict expected failure in
+  `model/test_blend.py`). Where the vertical flag or offset differs between
+  neighbouring columns inside a late part, the step is up to about `|Ov|`,
+  as before the end came into view (design review L2, L3).
+* The starting utilization of 53.5% holds for this RTL's mapping only.
+  Forms of the late start that differ in a few gates mapped to between
+  44,441 and 57,786 logic cells in this flow's synthesis of the flattened
+  design, while the filter synthesized alone grew by about 500 cells (record
+  `runs/2026-12-27-release-g.rst`). A later RTL change can move the start
+  out of its window by mapping alone.
+* Run release-g is one commit end to end for the flow, the databases and the
+  release kit's sign-off, but the kit update's sign-off ran again after a fix
+  to the generator of its frozen exceptions (57405dc), on the same ECO
+  database.
+* Both ECO stages repair nets within 10% of a slew or capacitance limit in
+  one round and stop if any is within 5% once routed. Rerouting moved
+  neighbouring nets by up to 10.6 points of their limit in a trial, so a
+  later run can stop there; a second round would cost another detailed
+  route.
 * The finish stage reads the ECO database back from DEF, because
   `filler_placement` loops for ever in the stored database's instance name
   table on this floorplan from the placement stage on; the cause in the
   database was not found. The route guides are carried across beside the
   DEF, without which the kit-update ECO's routing stalled.
-* The kit-update ECO's setup sizing stopped at +0.245 ns by its own timing,
-  short of its 0.3 ns margin, and judges candidates by setup slack alone.
 * The flow times the slow and fast corners, so the typical corner was not
   timed on the updated kit before the ECO's repair; sign-off reads
-  +1.432 ns setup and +0.160 ns hold there after it.
-* One seam case still steps: over a vertical band, a run whose end comes into
-  view at the right strip's first column steps by half the vertical offset
-  (design review V1, an expected failure in `model/test_strips.py`).
+  +1.363 ns setup and +0.153 ns hold there after it.
 * Three mutants survive the bench (`u_vrun.valid_0` stuck at 1, no reset on
   `u_in_port.slot_row`, `alive_count[3]` inverted). Each changes no output
   that a test could see: the first only repeats or overwrites state-RAM words
   before they are read, the second is set by the first `in_sof` before any
   use, and the third still sets bit 4 after exactly 16 clocks (all 18
-  reachable states were compared).
+  reachable states were compared). The design's own bench now kills the
+  three seam-path mutants that only the seam bench killed in release 1.1
+  (30 of 30, limit 85%).
 * `scan_en` is held by case analysis in both sign-off modes, so sign-off does
   not time its tree. `scripts/scan_enable_timing.tcl` stands in (it passed
-  on run release-f's release kit database).
+  on run release-g's release kit database).
 * Sign-off did not check metal density, and the GDS has no metal fill (see
   the integration notes).
 * The timing ECO stage of the flow prints `nets to route again 0`: the nets
   that it changed had already lost their wires, and the line counts only
   nets with wires, so it does not report how many nets were routed again.
   DRC and LVS pass on its output.
-* The seam bench (`tb/diver_dbn_seam_tb.sv`) is an extra bench: sign-off
-  runs it, but it does not count at a release. With the design's own bench
-  alone, three mutants on the seam path survive (`u_filter.seam_pipe[36]`
-  stuck at 1, `u_hrun.window_mid_flat[16]` stuck at 1 in the seam delta's
-  select, and `u_ramp_seam.g_fraction[1].up_1[1]` stuck at 0); the seam
-  bench catches all three, and the sign-off runs counted 30 of 30 (limit
-  85%).
 
 ## Hand-off views
 
 `make handoff` writes the views of the kit-update ECO database into
 `build/handoff/`, and `handoff/` holds the committed text views, which the
 ECO's sign-off compares with a fresh build (`rebuilt`). The large views of
-run release-f, whose ECO database is signed off (`make handoff_sums`):
+run release-g, whose ECO database is signed off (`make handoff_sums`):
 
 | file | bytes | SHA-256 |
 |---|---|---|
-| `diver_dbn.gds` | 76,184,214 | `7b3e910c64d2c77de4be0f7731ebbc84888b028e021799558dc326b38294679c` |
-| `diver_dbn.v` | 13,305,977 | `63fa1fb2e74ddcd67d2ecb633ef31d48cec562231ed3bd464f9686401b416598` |
-| `diver_dbn_pg.v` | 18,750,901 | `0d3f3ef4de059acf83490a0e3bfe96935f49936b75eb8ecb734269a19f25ea44` |
-| `diver_dbn_slow_1p08V_125C.spef` | 63,373,588 | `d6d12f4363a8a9bb5f3c701507ff8dbb31ad7e804be5fd15ab70186cc11e050d` |
-| `diver_dbn_typ_1p20V_25C.spef` | 63,396,843 | `367d5b65de894e10eb75d83d574cf67f3cdda4a46205d124d3f24e8677e0e51f` |
-| `diver_dbn_fast_1p32V_m40C.spef` | 63,425,371 | `27e902297c75047ea04593498c7cfaddaadc4513e4ab4ee2cc3ce3f5e02301e4` |
+| `diver_dbn.gds` | 80,106,212 | `aae3fdce49d574f321520cf18c18513946cc9fe74764a5e9a55bb8a5fbbb6c45` |
+| `diver_dbn.v` | 13,687,055 | `84b75c140536d8ebf5e6da40516f10da3643c2349cc6c953ce7c466921b49319` |
+| `diver_dbn_pg.v` | 19,249,093 | `c0c61fa5d01654704f0a3a9d15e1c0ffecdf99631a2dd502e77f68e6e0ef03cc` |
+| `diver_dbn_slow_1p08V_125C.spef` | 67,577,371 | `74f3d4bd1b6287130514fd1421651df47d190ebd6b254e68d6eeee4fc3d706fb` |
+| `diver_dbn_typ_1p20V_25C.spef` | 67,601,372 | `1eff65f549f5c8a1026c6ddb59a90416d6fd5b5bba85418043cc8777c607d18d` |
+| `diver_dbn_fast_1p32V_m40C.spef` | 67,632,793 | `a7aa9ccaab1f0ae268c23088ea647e51cccf0d41fa1746ee5f3e8db885f042f1` |
 
+The hand-off LEF keeps release 1.1's outline, its 245 pins and their shapes
+exactly; only its obstructions (the routed wires inside the block) differ.
 The SPEF files carry the date of their extraction, so their checksums change
 with every run.
 
@@ -177,6 +201,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, the IHP SG13G2 PDK in
 | `make picture STAGE=6_route` | a PNG of a stage's layout |
 | `make model` | the model's tests |
 | `python3 tests/gen_cases.py` | regenerate the test vectors from the model |
+| `python3 tests/gen_cases.py --compare-rule 1.1` | count the bench's outputs that the late start moves against release 1.1's blend, writing no files |
 
 Runs repeat exactly at a fixed thread count (`THREADS`, 4 by default; the
 records name theirs).
