@@ -168,8 +168,16 @@ update's sign-off ran on the same ECO database::
     SIGNOFF PASS diver_dbn_eco: 31 passed; not applicable: levels, faults, record
 
 The generated files were then committed as written (commit 52d0705), and
-``make release`` started in the run's clone at that commit; it had not
-finished when this record was written. Release 1.2 is commit 52d0705.
+``make release`` (``signoff run --release`` on both configurations) ran in
+the run's clone at that commit with a clean checkout and ended::
+
+    SIGNOFF PASS diver_dbn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS diver_dbn_eco: 32 passed; not applicable: levels, faults
+
+The record check compared the figures in ``runs/signoff.csv`` with both
+runs. At a release the mutants count the design's own bench alone: 30 of 30
+(all; limit 85%) and 17 of 20 (control), with the three control survivors
+listed in the README. Release 1.2 is commit 52d0705.
 
 Figures against release 1.1
 ---------------------------

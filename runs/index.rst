@@ -381,7 +381,7 @@ purpose.
      - 0
      - not recorded
      - not recorded
-   * - release-g, release 1.2: whole sign-off run from a clean clone, release kit (SIGNOFF PASS)
+   * - release-g, release 1.2: whole sign-off run from a clean clone, release kit (SIGNOFF PASS; ``--release`` PASS at 52d0705)
      - 6fd498d
      - routed, ECO, extracted
      - +0.047
@@ -391,7 +391,7 @@ purpose.
      - 0
      - 1,092,719
      - 62,186
-   * - release-g-eco, release 1.2: kit-update ECO, updated kit (SIGNOFF PASS at 57405dc)
+   * - release-g-eco, release 1.2: kit-update ECO, updated kit (SIGNOFF PASS at 57405dc; ``--release`` PASS at 52d0705)
      - 6fd498d; sign-off at 57405dc
      - kit-update ECO, extracted with the raised rules
      - +0.044

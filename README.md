@@ -28,14 +28,17 @@ exceptions wrote an instance name with escaped brackets unescaped into the
 TOML; the generator was fixed (57405dc), the exceptions written again and
 the kit update's sign-off run again on the same ECO database: `SIGNOFF PASS` with 31 checks passed.
 So run release-g is one commit end to end for the flow, the databases and
-the release kit, but not for the kit update's sign-off. `make release` on
-both configurations at 52d0705 had not finished when this was written.
+the release kit, but not for the kit update's sign-off. At 52d0705, with a
+clean checkout, `make release` ended `SIGNOFF PASS` on the release kit (30
+passed, the record check included) and on the updated kit (32 passed). The
+project's own checks passed on both databases, and `signoff/pending` is
+empty.
 
 The repository carries no tags; a release is named by its commit.
 
 | release | commit | run and record | sign-off |
 |---|---|---|---|
-| 1.2 | 52d0705 | release-g, `runs/2026-12-27-release-g.rst` | release kit PASS (29), updated kit PASS (31); `make release` not finished when written |
+| 1.2 | 52d0705 | release-g, `runs/2026-12-27-release-g.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32) |
 | 1.1 | 4a4f840 | release-f, `runs/2026-12-27-release-f.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32) |
 | 1.0 | f6ba76a | release-d, `runs/2026-12-26-release-d.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32); the first outline, at 57.2% starting utilization |
 
