@@ -21,10 +21,10 @@ set fresh [expr {[file exists ${spef_base}_fast.spef]
 if {!$fresh} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
-  set applied 1.0
+  # adjust_rc scales the extracted values: each factor applies as it stands
+  # (flow/common.tcl, extract_corners).
   dict for {corner factor} $capacitance_factors {
-    adjust_rc -cc_factor [expr {$factor / $applied}] -gndc_factor [expr {$factor / $applied}]
-    set applied $factor
+    adjust_rc -cc_factor $factor -gndc_factor $factor
     write_spef ${spef_base}_$corner.spef
   }
 }

@@ -13,7 +13,10 @@ set kit_replacements {
 # extracted (a long path from u_in_port.skid_valid to in_ready), so the
 # margin covers that gap.
 set kit_setup_margin 0.3
-set kit_hold_margin 0.05
+# Hold is repaired to this slack at the fast corner; the aim at sign-off
+# is release 1.1's +0.079 ns on the updated kit. The flow's timing ECO lost
+# 0.022 ns of its margin to routing in a trial on run release-g's database.
+set kit_hold_margin 0.12
 
 # Setup sizing changes at most this many cells, each with
 # a larger outline that the legaliser places and the router reaches.

@@ -83,11 +83,13 @@ proc extract_corners {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::build/$name.spef
-  set applied 1.0
+  # adjust_rc scales the extracted values, not the last adjustment: each
+  # corner's factor applies as it stands. Up to run release-g the factors
+  # were chained, so the fast corner got 0.88 / 1.12 = 0.79 of the nominal
+  # capacitance instead of 0.88, and the flow read hold at the fast corner
+  # up to 0.034 ns better than sign-off (run release-g).
   dict for {corner factor} $::capacitance_factors {
-    set change [expr {$factor / $applied}]
-    adjust_rc -cc_factor $change -gndc_factor $change
-    set applied $factor
+    adjust_rc -cc_factor $factor -gndc_factor $factor
     write_spef $::build/${name}_$corner.spef
     read_spef -corner $corner $::build/${name}_$corner.spef
   }

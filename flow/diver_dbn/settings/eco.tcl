@@ -1,10 +1,14 @@
 # Timing ECO settings
 
 set eco_setup_margin 0.05
-# Sign-off read hold 36 ps worse than the flow's own timing after this stage
-# on a scan data pin in run release-a (-0.6 ps against +35 ps), so the
-# margin covers that gap with some to spare.
-set eco_hold_margin 0.09
+# Hold at the fast corner is repaired to this slack on the extracted wires;
+# the aim at sign-off is release 1.1's +0.089 ns. In a trial of this stage
+# on run release-g's routed database, a margin of 0.12 ns read +0.098 ns
+# once the changed nets were routed, by this stage and by sign-off alike:
+# routing took 0.022 ns. (Runs up to release-g timed the fast corner on
+# 0.79 of the nominal wire capacitance in place of 0.88, and sign-off read
+# up to 0.036 ns less than this stage.)
+set eco_hold_margin 0.14
 # SRAM output nets with more load than this (pF, extracted, at the corner)
 # get a buffer at the pin: 70% of the pins' 64 fF.
 set eco_macro_cap_max 0.045
