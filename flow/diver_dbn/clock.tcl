@@ -240,7 +240,34 @@ foreach sram $srams {
     error "no parent of a leaf on the tree of [dict get $sram_sources [$sram getName]] has room for [$sram getName]"
   }
   lassign [lindex $best 0] leaf_inst parent x y
+  # The wire from the buffer to the SRAM gets a repeater for each
+  # clock_max_wire_length (repair_clock_nets), so the buffer hangs that many
+  # levels further up the tree, on a net that has room. In run release-g
+  # the state SRAM u_vs_odd hung 1,042 um from its parent, its wire got two
+  # repeaters, and its clock arrived 0.31 to 0.43 ns after its capture flops
+  # at the slow corner, on the worst setup path (+0.047 ns). Two levels up,
+  # this stage put it 0.110 ns before their mean instead of 0.109 ns after
+  # (a trial on release-g's placement).
+  set levels [expr {int([ord::dbu_to_microns [lindex $best 1]] / $clock_max_wire_length)}]
+  set climbed 0
+  while {$climbed < $levels} {
+    set up [[[driver_of $parent] getInst] findITerm A]
+    if {$up eq "NULL" || [$up getNet] eq "NULL"} {
+      break
+    }
+    set candidate [$up getNet]
+    if {[driver_of $candidate] eq "" || [tree_source $candidate] ne [dict get $sram_sources [$sram getName]]
+        || [llength [$candidate getITerms]] - 1 >= $max_fanout} {
+      break
+    }
+    set parent $candidate
+    incr climbed
+  }
+  if {![dict exists $parent_loads [$parent getName]]} {
+    dict set parent_loads [$parent getName] [expr {[llength [$parent getITerms]] - 1}]
+  }
   dict incr parent_loads [$parent getName]
+  puts "[$sram getName]: $climbed of $levels levels up"
 
   set name [$sram getName]_clock
   set buffer [odb::dbInst_create $block [$leaf_inst getMaster] ${name}_buffer]
