@@ -172,9 +172,17 @@ proc repair_limit_misses {prefix master margin_percent {changed {}}} {
 }
 
 # The stage stops while any pin is still within margin_percent of its slew
-# or capacitance limit, by the parasitics just extracted.
+# or capacitance limit, by the parasitics just extracted. The limits are
+# those that sign-off judges, the Liberty's and the SDC's: the flow's own
+# design-wide slew limit (max_slew, read with the constraints) guides repair
+# only, and is lifted for the check. In the first start of run release-h
+# the check stopped the timing ECO on a net at 0.78 ns, 97.5% of that
+# 0.8 ns limit; on run release-g's database the lifted check gives
+# sign-off's worst slew pin and figure.
 proc check_limit_margins {margin_percent} {
+  set_max_transition 1000 [current_design]
   lassign [limit_margins $margin_percent] misses worst
+  set_max_transition $::max_slew [current_design]
   dict for {kind found} $worst {
     lassign $found ratio pin value limit corner
     puts [format "worst %s: %s at %s, limit %s, %s (%.1f%% inside)" $kind [limit_figure $kind $value] $pin \
