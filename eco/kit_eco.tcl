@@ -87,11 +87,8 @@ remove_fillers
 # Parasitics from the updated rules, extracted by the timing session before
 # this one. Extraction here would drop the router's patches ahead of the
 # write.
-read_constraints
+read_corner_spefs $build/before
 set_propagated_clock [all_clocks]
-foreach corner [dict keys $capacitance_factors] {
-  read_spef -corner $corner $build/before_$corner.spef
-}
 report_stage_timing kit_eco_before
 
 # The resizer sees these misses on the extracted parasitics but sizes its

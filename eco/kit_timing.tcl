@@ -47,11 +47,8 @@ if {[info exists ::env(SWAP)] && $::env(SWAP)} {
 set stage finish
 source $eco_dir/../flow/common.tcl
 set ::clock_tree_built 1
-read_constraints
+read_corner_spefs $spef_base
 set_propagated_clock [all_clocks]
-foreach corner [dict keys $capacitance_factors] {
-  read_spef -corner $corner ${spef_base}_$corner.spef
-}
 
 step "timing"
 set out [open $build/kit_timing_${mode}_$label.tsv w]

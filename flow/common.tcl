@@ -77,8 +77,25 @@ proc corner_wire_rc {} {
   }
 }
 
+# The SDC takes the port budgets from a register near the mean clock
+# arrival, chosen when it is read (at_mean_arrival), so it is read again once
+# the extracted parasitics are in. Read ahead of them, it chose by arrivals
+# without wires: in run release-h the kit-update ECO counted the input
+# budgets from a register at 3.58 ns at the slow corner while sign-off,
+# which reads its SDC after its parasitics, chose one at 3.78 ns, and setup
+# from out_ready failed sign-off by 0.048 ns where the ECO read +0.15 ns.
+# On the release kit's final database of that run, reading the SDC again
+# moved that path from +0.28 to +0.11 ns and the worst setup to +0.109 ns,
+# sign-off's figure.
+proc read_corner_spefs {base} {
+  foreach corner [dict keys $::capacitance_factors] {
+    read_spef -corner $corner ${base}_$corner.spef
+  }
+  read_constraints
+}
+
 # Parasitics of the routed wires for each corner, from the kit's nominal
-# extraction rules
+# extraction rules; the constraints are read again with them
 proc extract_corners {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
@@ -93,6 +110,7 @@ proc extract_corners {name} {
     write_spef $::build/${name}_$corner.spef
     read_spef -corner $corner $::build/${name}_$corner.spef
   }
+  read_constraints
 }
 
 proc report_stage_timing {name} {

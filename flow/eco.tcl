@@ -9,9 +9,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 step "parasitics"
-foreach corner [dict keys $capacitance_factors] {
-  read_spef -corner $corner $build/6_route_$corner.spef
-}
+read_corner_spefs $build/6_route
 report_stage_timing eco_before
 
 # Pins and places before the edits, to find the nets that need new wires
