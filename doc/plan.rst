@@ -736,7 +736,12 @@ while the tree is built. Each SRAM then gets a buffer of its own on the
 nearest parent net of a register leaf of its own tree (the line buffers'
 gated clock for the line buffers, ``clk`` for the vertical state). That puts
 it near the level of its capture flops without changing its clock. The
-buffer stands beside the parent's driver and drives the wire to the SRAM. The tree builder places a gated tree's root buffer at the centre
+buffer stands beside the parent's driver and drives the wire to the SRAM.
+That wire later gets a repeater for each 400 um (the clock wire limit), so
+the buffer hangs one tree level higher for each such length of its
+distance, on a net below the fanout limit: the state SRAMs stand 560 and
+1,040 um from the nearest such parent, and without this their clocks arrived
+up to 0.43 ns after their capture flops at the slow corner. The tree builder places a gated tree's root buffer at the centre
 of its sinks, and the gate (``sg13g2_slgcp_1``, the kit's only size) would
 then drive a long wire, so each gate drives a ``sg13g2_buf_16`` beside it. A
 clock net left with more than 8 loads is split by location, and clock wires

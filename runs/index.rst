@@ -401,6 +401,66 @@ purpose.
      - 0
      - 1,100,720
      - 62,201
+   * - trial-h1: timing ECO stage on release-g's routed database, hold margin 0.15 ns, fast corner at 0.79 of the nominal wire capacitance, work folder
+     - 2a930c5 with the margin changed
+     - routed, ECO, extracted; sign-off ``--only timing``
+     - +0.047
+     - 0
+     - +0.134 (flow), +0.114 (sign-off)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - trial-h3: as trial-h1 with the fast corner at 0.88 and a hold margin of 0.12 ns, work folder
+     - b49de87 with the margins 0.12 and 0.10
+     - routed, ECO, extracted; sign-off ``--only timing``
+     - +0.048
+     - 0
+     - +0.098 (flow and sign-off)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - trial-h-cts: clock tree stage on release-g's placement, state SRAMs hung higher, work folder
+     - 2a930c5 with the clock change of 2341676
+     - clock tree, placement parasitics
+     - +0.005
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - release-h, first start: stopped in the timing ECO by the limit check (flow's 0.8 ns slew limit)
+     - 2341676
+     - routed; ECO routed, check failed
+     - +0.440 (routed), +0.115 (ECO)
+     - 0
+     - -0.236 (routed), +0.134 (ECO)
+     - 0
+     - not read
+     - not recorded
+     - not recorded
+   * - release-h: whole sign-off run from a clean clone, release kit (SIGNOFF PASS)
+     - cad0958
+     - routed, ECO, extracted
+     - +0.109
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 1,102,034
+     - 62,771
+   * - release-h-eco: kit-update ECO, updated kit (SIGNOFF FAIL: setup from out_ready)
+     - cad0958
+     - kit-update ECO, extracted with the raised rules
+     - -0.048
+     - -0.222
+     - +0.122
+     - 0
+     - 0
+     - 1,109,966
+     - 62,783
 
 Records
 -------
@@ -437,3 +497,6 @@ Records
   late start that removes the blend's step, the RTL forms tried for area and
   timing, run trial-g, and run release-g with both sign-offs, ``make
   release`` and the figures against release 1.1.
+* `2026-12-27-release-h.rst <2026-12-27-release-h.rst>`_: the fast corner's
+  wire capacitance and the hold margins, the state SRAMs' clocks, the ECO's
+  limit check and port budgets, and runs release-h and release-i.

@@ -34,6 +34,36 @@ passed, the record check included) and on the updated kit (32 passed). The
 project's own checks passed on both databases, and `signoff/pending` is
 empty.
 
+### After release 1.2
+
+The flow at the head of the branch is newer than release 1.2's; the RTL,
+the vectors and the floorplan are the same, and synthesis and placement
+give release 1.2's netlist and placed DEF byte for byte. The changes (record
+`runs/2026-12-27-release-h.rst`):
+
+* The flow's extraction scaled the fast corner's wire capacitance to 0.79
+  of the nominal instead of 0.88, so the flow read hold at the fast corner
+  up to 0.034 ns better than sign-off. Each corner's factor now applies as
+  it stands, and the ECO stages repair hold to 0.14 ns (timing ECO) and
+  0.12 ns (kit-update ECO).
+* A far SRAM hangs one clock tree level higher for each repeater on its
+  clock wire, so the state SRAMs' clocks no longer arrive up to 0.43 ns
+  after their capture flops.
+* The ECO stages' check that every net stays 5% inside its slew and
+  capacitance limits judges the limits that sign-off judges, not the flow's
+  own 0.8 ns slew limit.
+* The ECO stages read the SDC again once their extracted parasitics are
+  in, so that the port budgets count from the register that sign-off
+  chooses.
+
+Run release-h (`make signoff THREADS=12` from a clean clone of cad0958, with
+all but the last change) signed off the release kit (`SIGNOFF PASS`, 29
+passed; setup +0.109 ns, hold +0.134 ns at the fast corner) but not the
+updated kit (`SIGNOFF FAIL`: setup -0.048 ns from `out_ready` to
+`u_out_port.skid_data[47]`; hold +0.122 ns), which the last change
+addresses. Run release-i, the same from a clean clone of 07bf593, was
+running when this was written.
+
 The repository carries no tags; a release is named by its commit.
 
 | release | commit | run and record | sign-off |
@@ -141,10 +171,6 @@ Open points:
   on run release-g's release kit database).
 * Sign-off did not check metal density, and the GDS has no metal fill (see
   the integration notes).
-* The timing ECO stage of the flow prints `nets to route again 0`: the nets
-  that it changed had already lost their wires, and the line counts only
-  nets with wires, so it does not report how many nets were routed again.
-  DRC and LVS pass on its output.
 
 ## Hand-off views
 
