@@ -230,3 +230,133 @@ What failed or went unchecked
 * The README listed as an open point that the timing ECO stage printed
   ``nets to route again 0``. Run release-g's timing ECO printed 320 and run
   release-h's 960, so the point was out of date and is gone.
+
+Run release-i
+-------------
+
+``make signoff THREADS=12`` from a clean clone of commit 07bf593 with an
+empty build folder. Flow times: synthesis 1, placement 7, clock tree 5,
+routing 21, timing ECO 9 and finish 1 minutes; the kit-update ECO took 24
+minutes at 4 threads beside the release kit's sign-off (32 minutes). The
+netlist and the placed DEF were release-g's again.
+
+With the SDC read after the parasitics, the flow's timing ECO read +0.440
+ns of setup before its repair and +0.389 ns after it, and +0.130 ns of hold
+once routed (845 hold buffers). ``make kit_margin`` gave a loss of 0.262 ns
+at the slow corner on its worst path (``u_filter.u_ramp_h.g_fraction[0]``
+``reciprocal[0]`` to ``head_product[19]``, the ramp path that was the worst
+on the updated kit in release 1.1), leaving +0.127 ns before the ECO. The
+kit-update ECO replaced 1,662 banned cells, sized 24 cells (the setup sizing
+took its worst path from +0.079 to +0.239 ns by its own timing), added 9
+buffers for slew and 2 antenna diodes, and found no hold to repair at its
+0.12 ns margin.
+
+The verdicts::
+
+    SIGNOFF PASS diver_dbn: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS diver_dbn_eco: 31 passed; not applicable: levels, faults, record
+
+The project's own checks passed on both databases: scan shift, reset X,
+clock report, scan enable timing, TopMetal2, the floorplan check (starting
+53.5%) and the bad inputs of each check; the kit update's instance report
+passed (banned cells left: 0). The generated files were committed as
+written (commit 54d3fa0), and ``make release`` was started in the run's
+clone at that commit with a clean checkout.
+
+Figures against release 1.1 and release-g
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's figures, except where a row names another source. Slack in ns.
+
+=========================================  ===========  ===========  ===========  ===========  ===========  ===========
+figure                                     release-f    release-f    release-g    release-g    release-i    release-i
+                                           (1.1)        (1.1)        release kit  updated kit  release kit  updated kit
+                                           release kit  updated kit
+=========================================  ===========  ===========  ===========  ===========  ===========  ===========
+setup, func, slow / typ / fast             +0.269 /     +0.204 /     +0.047 /     +0.044 /     +0.389 /     +0.239 /
+                                           +1.456 /     +1.432 /     +1.389 /     +1.363 /     +1.667 /     +1.640 /
+                                           +1.896       +1.879       +1.842       +1.827       +2.011       +1.996
+hold, func, slow / typ / fast              +0.213 /     +0.223 /     +0.274 /     +0.285 /     +0.346 /     +0.373 /
+                                           +0.162 /     +0.160 /     +0.163 /     +0.153 /     +0.224 /     +0.216 /
+                                           +0.089       +0.079       +0.041       +0.016       +0.130       +0.122
+setup, shift, slow / typ / fast            +4.690 /     +4.519 /     +4.419 /     +4.212 /     +4.107 /     +3.871 /
+                                           +6.176 /     +6.079 /     +6.017 /     +5.900 /     +5.842 /     +5.711 /
+                                           +7.022       +6.965       +6.930       +6.862       +6.829       +6.754
+hold, shift, fast                          +0.089       +0.079       +0.042       +0.016       +0.130       +0.122
+the 12%'s setup loss before the ECO,       0.195        -            0.018        -            0.262        -
+slow (``make kit_margin``, worst path)
+skew on ``clk``, slow (sign-off)           0.60         0.60         0.74         0.75         0.63         0.73
+skew on ``clk``, slow / typ / fast         0.599 /      -            0.742 /      -            0.633 /      -
+(clock report)                             0.373 /                   0.508 /                   0.528 /
+                                           0.258                     0.363 (1)                 0.424
+mean clock arrival, slow / typ / fast      2.96 /       3.02 /       3.56 /       3.63 /       3.53 /       3.60 /
+                                           1.88 / 1.30  1.92 / 1.32  2.27 / 1.57  2.31 / 1.59  2.25 / 1.55  2.29 / 1.58
+port registers from the mean               0.359        0.362        0.354        0.350        0.273        0.327
+hold buffers (instances named ``hold``)    822          822          1,109        1,110        1,643        -
+logic cells, registers synthesized         44,922,      same         47,049,      same         47,049,      same
+                                           7,728                     7,648                     7,648
+placed instances                           57,917       57,930       62,186       62,201       62,696       62,707
+starting / placed utilization (%)          53.1 / 54.5  same         53.5 / 55.2  same         53.5 / 55.2  same
+final utilization (sign-off, %)            57.2         57.3         58.1         58.2         58.3         58.4
+ECO: cells changed, moved, nets rerouted   -            1,551,       -            1,695,       -            1,697,
+(instance report)                                       915,                      1,040,                    1,044,
+                                                        3,789                     4,167                     4,195
+worst slew, slow (ns, of 0.5952)           0.5933       0.5885       0.5158       0.5161       0.5196       0.5320
+worst SRAM output load, slow (fF, of 64)   41.3         45.3         42.8         47.6         46.3         51.6
+power at typical (mW)                      126.8        127.9        127.0        128.1        126.9        128.1
+IR drop (% of VDD)                         0.10         0.10         0.11         0.12         0.10         0.11
+DRC / LVS                                  0 / clean    0 / clean    0 / clean    0 / clean    0 / clean    0 / clean
+verdict                                    PASS         PASS         PASS         PASS         PASS         PASS
+=========================================  ===========  ===========  ===========  ===========  ===========  ===========
+
+(1) The clock report of runs up to release-g read the fast corner on 0.79
+of the nominal wire capacitance.
+
+The worst slew on the updated kit is 0.5320 ns of 0.5952 at
+``u_line_buffers.u_lb2_odd.u_macro/A_ADDR[8]`` (10.6% inside; release kit:
+0.5196 ns at ``u_lb2_odd`` ``A_ADDR[7]``, 12.7% inside), and the largest SRAM
+output load 51.6 fF of 64 on ``u_filter.u_vrun.u_vs_odd.u_macro/B_DOUT[17]``
+(19% inside). The hand-off LEF keeps the outline, the 245 pins in their
+order and their shapes: its 2,181 lines ahead of the obstructions are those
+of release 1.1 and release-g. Each corner's Liberty view is written in a
+session with that corner alone loaded; the first arc's delay reads 0.350,
+0.225 and 0.157 ns at the slow, typical and fast corners.
+
+Worst paths by sign-off in func mode, release kit (updated kit where it
+differs):
+
+* Slow, setup: ``u_filter.u_vrun.u_vs_odd.u_macro`` read data to
+  ``u_filter.u_vrun.state_1[50]`` (+0.389); updated kit
+  ``u_filter.u_ramp_h.g_fraction[0].reciprocal[2]`` to ``head_product[19]``
+  (+0.239, the figure that the kit-update ECO read too).
+* Slow, hold: ``u_line_buffers.win_pair[0]`` to the SRAM ``u_vs_odd``
+  (+0.346); updated kit ``u_in_port.skid_word[5]`` to ``slot_pixels[5]``
+  (+0.373).
+* Typical and fast, setup: ``in_valid`` to ``u_in_port.input_valid``
+  (+1.667, +2.011).
+* Typical, hold: ``u_filter.u_vrun.state_write[55]`` to the SRAM
+  ``u_vs_odd`` (+0.224).
+* Fast, hold: ``u_line_buffers.write_pair[2]`` to the SRAM ``u_lb0_odd``
+  (+0.130); updated kit ``u_in_port.slot_pixels[36]`` to
+  ``u_line_buffers.write_pixels[36]`` (+0.122, the figure that the
+  kit-update ECO read too).
+
+The state SRAMs' clocks arrive 0.086 ns before to 0.134 ns after their
+capture flops at the slow corner (project's clock report). The layout of
+the kit-update ECO:
+
+.. image:: 2026-12-27-release-i-eco-finish.png
+   :width: 600
+
+What is still open after run release-i
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Skew on ``clk`` at the slow corner is 0.63 ns (0.73 on the updated kit),
+  over the aim of 0.4 ns and over release 1.1's 0.60 ns; hold buffers rose
+  to 1,643 (release 1.1: 822).
+* The ECO's limit check and the repair now judge different slew limits:
+  the repair aims inside the flow's 0.8 ns as well.
+* The flow's port budgets come from the register that best fits both loaded
+  corners at once; sign-off chooses one for each corner. The two choices
+  were not compared after the change; the flow's worst setup and hold
+  equalled sign-off's in this run on both kits.

@@ -461,6 +461,26 @@ purpose.
      - 0
      - 1,109,966
      - 62,783
+   * - release-i, release 1.2: whole sign-off run from a clean clone, release kit (SIGNOFF PASS)
+     - 07bf593
+     - routed, ECO, extracted
+     - +0.389
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - 1,101,005
+     - 62,696
+   * - release-i-eco, release 1.2: kit-update ECO, updated kit (SIGNOFF PASS)
+     - 07bf593
+     - kit-update ECO, extracted with the raised rules
+     - +0.239
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 1,108,996
+     - 62,707
 
 Records
 -------
