@@ -6,8 +6,9 @@ the fast corner thinner than release 1.1's (+0.041 and +0.016 ns against
 +0.089 and +0.079), with setup at the slow corner at +0.047 ns (release 1.1:
 +0.269), and with the kit update's sign-off run again after a fix to a
 generator, so not from one commit. This record gives the causes found for
-the first two, the trials on run release-g's databases, and run release-h,
-the whole ``make signoff THREADS=12`` from a clean clone of one commit. The
+the first two, the trials on run release-g's databases, and runs
+release-h and release-i, each the whole ``make signoff THREADS=12`` from a
+clean clone of one commit. The
 RTL, the vectors and the floorplan are release-g's: synthesis and placement
 gave the same netlist and the same placed DEF, byte for byte.
 
@@ -20,8 +21,8 @@ with only the fast corner loaded, the release kit's final database and the
 functional SDC, the worst path (``u_filter.u_vrun.found_window[30]`` to
 ``found_1[0]``) read +0.0881 ns on the flow's fast SPEF and +0.0415 ns on
 sign-off's. The capture clock of that path crosses two long trunk wires
-(0.32 ns each at the fast corner) and arrived 0.064 ns later on sign-off's
-parasitics.
+(0.32 ns each at the fast corner), and its required time came 0.064 ns
+later on sign-off's parasitics.
 
 Both extract with the kit's nominal rules and scale the capacitance by 1.12
 and 0.88 for the slow and fast corners. The flow's ``extract_corners`` and
@@ -37,8 +38,8 @@ The via resistance was looked at as well: the platform's ``setRC.tcl`` writes
 2 ohms a cut for Via1 to Via4 into the database, and sign-off sets the
 kit's 20 before it extracts. The extracted resistance of the trunk net
 ``clknet_1_0_1_clk`` was the same in both SPEF files (1,355.8 ohms in 24
-segments), so extraction does not read those values, and the flow was left
-as it was there. Only that net was compared.
+segments), so extraction did not take those values on that net, and the
+flow was left as it was there. Only that net was compared.
 
 Trials of the timing ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,8 +261,16 @@ The project's own checks passed on both databases: scan shift, reset X,
 clock report, scan enable timing, TopMetal2, the floorplan check (starting
 53.5%) and the bad inputs of each check; the kit update's instance report
 passed (banned cells left: 0). The generated files were committed as
-written (commit 54d3fa0), and ``make release`` was started in the run's
-clone at that commit with a clean checkout.
+written (commit 54d3fa0), and ``make release`` (``signoff run --release``
+on both configurations) ran in the run's clone at that commit with a clean
+checkout and ended::
+
+    SIGNOFF PASS diver_dbn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS diver_dbn_eco: 32 passed; not applicable: levels, faults
+
+At a release the mutants count the design's own bench alone: 30 of 30 and
+17 of 20 (control, the three survivors listed in the README). Release 1.2
+is commit 54d3fa0.
 
 Figures against release 1.1 and release-g
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

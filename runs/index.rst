@@ -461,7 +461,7 @@ purpose.
      - 0
      - 1,109,966
      - 62,783
-   * - release-i, release 1.2: whole sign-off run from a clean clone, release kit (SIGNOFF PASS)
+   * - release-i, release 1.2: whole sign-off run from a clean clone, release kit (SIGNOFF PASS; ``--release`` PASS at 54d3fa0)
      - 07bf593
      - routed, ECO, extracted
      - +0.389
@@ -471,7 +471,7 @@ purpose.
      - 0
      - 1,101,005
      - 62,696
-   * - release-i-eco, release 1.2: kit-update ECO, updated kit (SIGNOFF PASS)
+   * - release-i-eco, release 1.2: kit-update ECO, updated kit (SIGNOFF PASS; ``--release`` PASS at 54d3fa0)
      - 07bf593
      - kit-update ECO, extracted with the raised rules
      - +0.239

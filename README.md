@@ -24,7 +24,7 @@ output). `make signoff THREADS=12` ran from a clean clone of 07bf593 with an
 empty build folder (run release-i, record `runs/2026-12-27-release-h.rst`):
 the release kit's sign-off ended `SIGNOFF PASS` with 29 checks passed, and
 the kit update's `SIGNOFF PASS` with 31. The project's own checks passed on
-both databases, and `signoff/pending` is empty. `make release` at 54d3fa0 (both configurations, `signoff run --release`) was running when this was written; its result is not part of this text.
+both databases, and `signoff/pending` is empty. At 54d3fa0, with a clean checkout, `make release` ended `SIGNOFF PASS` on the release kit (30 passed, the record check included) and on the updated kit (32 passed).
 
 Against the first build, the flow changed and the RTL did not (synthesis
 and placement give the same netlist and placed DEF byte for byte):
@@ -54,7 +54,7 @@ The repository carries no tags; a release is named by its commit.
 
 | release | commit | run and record | sign-off |
 |---|---|---|---|
-| 1.2 | 54d3fa0 | release-i, `runs/2026-12-27-release-h.rst` | release kit PASS (29), updated kit PASS (31); `make release` not finished |
+| 1.2 | 54d3fa0 | release-i, `runs/2026-12-27-release-h.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32) |
 | 1.2, first build (superseded) | 52d0705 | release-g, `runs/2026-12-27-release-g.rst` | release kit PASS (29), updated kit PASS (31, run again after a fix to a generator); `make release` PASS (30, 32); hold at the fast corner +0.041 / +0.016 ns |
 | 1.1 | 4a4f840 | release-f, `runs/2026-12-27-release-f.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32) |
 | 1.0 | f6ba76a | release-d, `runs/2026-12-26-release-d.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32); the first outline, at 57.2% starting utilization |
