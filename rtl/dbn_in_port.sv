@@ -4,7 +4,9 @@
 // are padded, the rest of a long line and transfers outside a frame are
 // dropped, and an early start of frame ends the old frame without a flush.
 // After the last row we issue four flush rows paced at the measured line
-// period, wait for the last output to leave and apply the latest settings.
+// period and wait for the last output to leave. Each accepted transfer
+// carries the settings that the core held when it was accepted, and a frame
+// is processed with the set that its first transfer carries.
 module dbn_in_port #(
   parameter int LOOKAHEAD = 32
 ) (
@@ -46,12 +48,16 @@ module dbn_in_port #(
 
   logic        gated_clk;
 
+  // A queue word: settings {bypass, seam right, threshold, height}, in_eol,
+  // in_sof and the pixels.
+  localparam int WordBits = 80;
+
   logic        input_valid;
-  logic [61:0] input_word;
+  logic [WordBits-1:0] input_word;
   logic [1:0]  skid_valid;
-  logic [1:0][61:0] skid_word;
+  logic [1:0][WordBits-1:0] skid_word;
   logic        head_valid;
-  logic [61:0] head_word;
+  logic [WordBits-1:0] head_word;
   logic        head_sof;
   logic        head_eol;
   logic [1:0]  occupancy;
@@ -92,7 +98,9 @@ module dbn_in_port #(
   );
 
   // Input register
-  // Data is captured on every clock to keep the west input paths short.
+  // Data is captured on every clock to keep the west input paths short. The
+  // settings received so far are captured beside it, so that a transfer
+  // accepted at this edge carries the set that was in force before it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
@@ -102,7 +110,8 @@ module dbn_in_port #(
   end
 
   always_ff @(posedge clk) begin
-    input_word <= {in_eol, in_sof, in_data};
+    input_word <= {received_bypass, received_seam_right, received_threshold, received_height,
+                   in_eol, in_sof, in_data};
   end
 
   // Queue head
@@ -306,19 +315,17 @@ module dbn_in_port #(
   end
 
   // Applied settings
-  // A new set is taken only between frames with the pipeline empty, up to and
-  // including the clock that starts the next frame.
+  // A frame starts with the pipeline empty, and it takes the set that its
+  // first transfer carries: the one in force when that transfer was accepted
+  // at the port, however long it then waited in the queue.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_bypass <= 1'b0;
       cfg_seam_right <= 1'b0;
       cfg_threshold <= 4'd4;
       cfg_height <= 12'd2160;
-    end else if (state == IDLE && drained) begin
-      cfg_bypass <= received_bypass;
-      cfg_seam_right <= received_seam_right;
-      cfg_threshold <= received_threshold;
-      cfg_height <= received_height;
+    end else if (new_frame) begin
+      {cfg_bypass, cfg_seam_right, cfg_threshold, cfg_height} <= head_word[WordBits-1:62];
     end
   end
 

@@ -2205,12 +2205,12 @@ module diver_dbn_tb;
     clear_status();
 
     // Settings in flight across a core reset, committed while rst_n is low.
-    // The request synchroniser restarts with the core, so the set is taken
-    // on the fifth edge after rst_n rises. A frame whose first transfer comes
-    // on the fourth edge runs at the reset values, and one that comes later
-    // runs at the new set. The interface notes leave this clock open, so the
-    // design's own timing is checked here.
-    for (int k = 0; k < 3; k++) begin
+    // The request synchroniser restarts with the core, so the core receives
+    // the set at the fifth edge after rst_n rises. A frame whose first
+    // transfer is accepted at that edge or before runs at the reset values,
+    // and one accepted later runs at the new set. The interface notes leave
+    // this clock open, so the design's own timing is checked here.
+    for (int k = 0; k < 4; k++) begin
       program_settings(6, 0, 6);
       clear_status();
       core_reset_assert();
@@ -2221,7 +2221,7 @@ module diver_dbn_tb;
       g = next_reset_frame();
       defaults = candidate(resets_defaults, g, 1);
       new_set = candidate(resets_s2, g, 0);
-      if (k == 0)
+      if (k <= 1)
         ticket = expect_candidates(defaults, defaults, defaults, 1);
       else
         ticket = expect_candidates(new_set, new_set, new_set, 1);
