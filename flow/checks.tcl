@@ -14,14 +14,15 @@ if {[llength $unmatched] > 0} {
 }
 
 # Unconstrained endpoints
-utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints
-set text [utl::teeStringEnd]
-set endpoints 0
-regexp {There are (\d+) unconstrained endpoints} $text -> endpoints
-puts $fp "unconstrained_endpoints $endpoints"
-if {$endpoints > 0} {
-  lappend failures "$endpoints unconstrained endpoints"
+source $flow_dir/endpoints.tcl
+if {[catch {count_unconstrained_endpoints} endpoints]} {
+  puts $fp "unconstrained_endpoints unknown: $endpoints"
+  lappend failures "unconstrained endpoints not counted: $endpoints"
+} else {
+  puts $fp "unconstrained_endpoints $endpoints"
+  if {$endpoints > 0} {
+    lappend failures "$endpoints unconstrained endpoints"
+  }
 }
 
 # Macros: placed and fixed, inside the core, on the manufacturing grid,
