@@ -257,10 +257,13 @@ The verdicts::
     SIGNOFF PASS diver_dbn: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS diver_dbn_eco: 31 passed; not applicable: levels, faults, record
 
-The project's own checks passed on both databases: scan shift, reset X,
-clock report, scan enable timing, TopMetal2, the floorplan check (starting
-53.5%) and the bad inputs of each check; the kit update's instance report
-passed (banned cells left: 0). The generated files were committed as
+The project's own checks passed. On the release kit's database they were
+scan shift, reset X, clock report, scan enable timing, TopMetal2, the
+floorplan check (starting 53.5%) and the bad inputs of each check. On the
+ECO database only scan shift, reset X and TopMetal2 ran; the clock report
+and the scan enable timing were not run there, so the scan_en tree of the
+database that was handed off was not timed in this run. The kit update's
+instance report passed (banned cells left: 0). The generated files were committed as
 written (commit 54d3fa0), and ``make release`` (``signoff run --release``
 on both configurations) ran in the run's clone at that commit with a clean
 checkout and ended::
