@@ -48,16 +48,16 @@ module dbn_in_port #(
 
   logic        gated_clk;
 
-  // A queue word: settings {bypass, seam right, threshold, height}, in_eol,
-  // in_sof and the pixels.
-  localparam int WordBits = 80;
-
   logic        input_valid;
-  logic [WordBits-1:0] input_word;
+  logic [61:0] input_word;
   logic [1:0]  skid_valid;
-  logic [1:0][WordBits-1:0] skid_word;
+  logic [1:0][61:0] skid_word;
   logic        head_valid;
-  logic [WordBits-1:0] head_word;
+  logic [61:0] head_word;
+  logic [17:0] received;
+  logic [17:0] input_settings;
+  logic [1:0][17:0] skid_settings;
+  logic [17:0] head_settings;
   logic        head_sof;
   logic        head_eol;
   logic [1:0]  occupancy;
@@ -110,13 +110,23 @@ module dbn_in_port #(
   end
 
   always_ff @(posedge clk) begin
-    input_word <= {received_bypass, received_seam_right, received_threshold, received_height,
-                   in_eol, in_sof, in_data};
+    input_word <= {in_eol, in_sof, in_data};
+  end
+
+  assign received = {received_bypass, received_seam_right, received_threshold, received_height};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_settings <= {2'b00, 4'd4, 12'd2160};
+    end else begin
+      input_settings <= received;
+    end
   end
 
   // Queue head
   assign head_valid = skid_valid[0] || input_valid;
   assign head_word = skid_valid[0] ? skid_word[0] : input_word;
+  assign head_settings = skid_valid[0] ? skid_settings[0] : input_settings;
   assign head_sof = head_word[60];
   assign head_eol = head_word[61];
   assign pop = take && advance;
@@ -142,6 +152,24 @@ module dbn_in_port #(
     end
     if (!skid_valid[1]) begin
       skid_word[1] <= input_word;
+    end
+  end
+
+  // Settings beside the skid words
+  // They take the core reset although they are written before use, because a
+  // flop without a reset needs a tie cell on this kit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_settings <= {2{2'b00, 4'd4, 12'd2160}};
+    end else begin
+      if (pop) begin
+        skid_settings[0] <= skid_valid[1] ? skid_settings[1] : input_settings;
+      end else if (!skid_valid[0]) begin
+        skid_settings[0] <= input_settings;
+      end
+      if (!skid_valid[1]) begin
+        skid_settings[1] <= input_settings;
+      end
     end
   end
 
@@ -325,7 +353,7 @@ module dbn_in_port #(
       cfg_threshold <= 4'd4;
       cfg_height <= 12'd2160;
     end else if (new_frame) begin
-      {cfg_bypass, cfg_seam_right, cfg_threshold, cfg_height} <= head_word[WordBits-1:62];
+      {cfg_bypass, cfg_seam_right, cfg_threshold, cfg_height} <= head_settings;
     end
   end
 
