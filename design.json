@@ -59,6 +59,7 @@
       "+test=stalls +seed=2",
       "+test=settings",
       "+test=framing +seed=1",
+      "+test=handover",
       "+test=contours",
       "+test=resets +seed=1",
       "+test=resets +seed=2",

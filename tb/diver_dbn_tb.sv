@@ -697,9 +697,12 @@ module diver_dbn_tb;
     slot_queue.delete();
   end
 
-  // Frames cut below five rows give no output
+  // Frames cut below five rows give no output. A frame of four rows is taken
+  // as complete when the frame that opens has HEIGHT 4, because its output
+  // may start after the next frame's first transfer.
   function automatic int next_output_slot();
-    while (slot_queue.size() > 1 && slot_rows[slot_queue[0]] < 5)
+    while (slot_queue.size() > 1 && slot_rows[slot_queue[0]] < 5
+           && !(slot_rows[slot_queue[0]] == 4 && candidates[0].height == 4))
       void'(slot_queue.pop_front());
     if (slot_queue.size() == 0) begin
       error("out_sof with no input frame behind it");
@@ -1582,6 +1585,141 @@ module diver_dbn_tb;
     check_status(0, "STATUS after the seam_right frames");
   endtask
 
+  // handover
+
+  // Chunks of the handover case. A checked frame comes at set A and, in the
+  // next chunk, at set B, which differs in CONTROL alone. The frames around
+  // the cut need a sixth row, so their sets have HEIGHT 8 and the others
+  // HEIGHT 4. The chunk before each of the last two checked frames is a
+  // frame at set A alone.
+  localparam int STALL_FRAME = 0;
+  localparam int BEHIND_FRAME = 5;
+  localparam int CUT_NEXT_FRAME = 10;
+  localparam int STALL_CLOCKS = 400;
+
+  function automatic string set_text(input int c, input int f);
+    return $sformatf("BYPASS %0d, SEAM_RIGHT %0d, THRESHOLD %0d", record_bypass(c, f), record_seam_right(c, f),
+                     record_threshold(c, f));
+  endfunction
+
+  // Chunk f at set A or f + 1 at set B, at_b naming the one required
+  function automatic int expect_set(input int c, input int f, input bit at_b);
+    return expect_either(candidate(c, f + int'(at_b), 0), candidate(c, f + int'(!at_b), 1));
+  endfunction
+
+  // Set seen by a checked frame
+  task automatic check_set(input int ticket, input int c, input int f, input bit at_b, input string what);
+    wait_drained(20000);
+    if (frame_active)
+      close_frame();
+    if (resolved_tag[ticket % 256] < 0)
+      error($sformatf("%s: output frame %0d was not resolved", what, ticket));
+    else if (resolved_tag[ticket % 256] != 0)
+      error($sformatf("%s: output frame %0d ran at set %s (%s), not at set %s (%s)", what, ticket,
+                      at_b ? "A" : "B", set_text(c, f + int'(!at_b)), at_b ? "B" : "A", set_text(c, f + int'(at_b))));
+  endtask
+
+  task automatic commit_control(input int c, input int f);
+    apb_write(CONTROL, control_value(record_threshold(c, f), record_bypass(c, f), record_seam_right(c, f)));
+    apb_write(COMMIT, 32'd1);
+    wait_not_busy();
+  endtask
+
+  // Output of an expected frame still to come
+  function automatic bit output_pending(input int ticket);
+    return output_frames <= ticket || (output_frames == ticket + 1 && frame_active && received < candidates[0].count);
+  endfunction
+
+  // Checked frame f at set A, then the frame after at set B
+  task automatic close_handover(input int c, input int f, input int ticket, input string what);
+    check_set(ticket, c, f, 1'b0, what);
+    idle_clocks(minimum_blanking(PAIRS));
+    ticket = expect_set(c, f + 2, 1'b1);
+    play_frame(c, f + 2);
+    check_set(ticket, c, f + 2, 1'b1, {what, ", frame after"});
+  endtask
+
+  // The frame before f at set A, then f offered in the clock after its last
+  // transfer. Set B is committed once f's first transfer is accepted, and it
+  // must be received while the frame before still has output to come.
+  task automatic play_behind(input int c, input int f, input string what);
+    int previous;
+    int ticket;
+    int last;
+
+    program_frame(c, f - 1);
+    previous = expect_frame(c, f - 1);
+    ticket = expect_set(c, f, 1'b0);
+    play_frame(c, f - 1);
+    last = last_accept;
+    sent_in_frame = 0;
+    fork
+      play_frame(c, f);
+      begin
+        wait_sent(1);
+        commit_control(c, f + 1);
+        if (!output_pending(previous))
+          error($sformatf("%s: set B was received after the last output of the frame before", what));
+      end
+    join
+    if (last_sof_stamp != last + 1)
+      error($sformatf("%s: first transfer taken %0d clocks after the last of the frame before, not 1", what,
+                      last_sof_stamp - last));
+    close_handover(c, f, ticket, what);
+  endtask
+
+  task automatic test_handover();
+    int c;
+    int ticket;
+    int stall_start;
+
+    load_case("handover", -1, c);
+    watchdog_ns = 2.0e6;
+
+    // Stall at the frame start
+    // out_ready is low from edge n, and in_ready falls a clock later, so the
+    // first transfer is accepted at edge n + 1 and waits out the stall while
+    // set B arrives.
+    program_frame(c, STALL_FRAME);
+    ticket = expect_set(c, STALL_FRAME, 1'b0);
+    @(negedge clk);
+    stall_start = cycle;
+    force_stall = 1'b1;
+    out_ready = 1'b0;
+    sent_in_frame = 0;
+    fork
+      begin
+        @(negedge clk);
+        play_frame(c, STALL_FRAME);
+      end
+      begin
+        wait_for_stamp(stall_start + 8);
+        commit_control(c, STALL_FRAME + 1);
+        if (cycle > stall_start + STALL_CLOCKS)
+          error("stall at the frame start: set B was received after out_ready rose");
+      end
+      begin
+        wait_for_stamp(stall_start + STALL_CLOCKS + 1);
+        force_stall = 1'b0;
+        out_ready = 1'b1;
+      end
+    join
+    if (last_sof_stamp != stall_start + 1)
+      error($sformatf("stall at the frame start: first transfer taken at edge n + %0d, not n + 1",
+                      last_sof_stamp - stall_start));
+    close_handover(c, STALL_FRAME, ticket, "stall at the frame start");
+    check_status(0, "STATUS after the frame that started in a stall");
+
+    // Short vertical blanking
+    play_behind(c, BEHIND_FRAME, "short blanking");
+    check_status(0, "STATUS after the frame right behind another");
+
+    // Early start of frame in the sixth row
+    play_behind(c, CUT_NEXT_FRAME, "early start of frame");
+    check_status(EARLY_SOF, "STATUS after a frame cut in its sixth row");
+    clear_status();
+  endtask
+
   // resets
 
   int resets_s1;
@@ -2389,6 +2527,7 @@ module diver_dbn_tb;
         test_seam_right();
       end
       "seam_right": test_seam_right();
+      "handover": test_handover();
       "resets": test_resets();
       "restarts": test_restarts();
       default: fail_now($sformatf("unknown test %s", test_name));

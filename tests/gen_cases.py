@@ -310,7 +310,7 @@ def framing_events(case):
         for sof, eol, _ in chunk["stream"]:
             if sof:
                 if height is not None:
-                    flags |= EARLY_SOF | (SHORT_LINE if pairs else 0)
+                    flags |= EARLY_SOF
                 height = settings[min(frames, len(settings) - 1)][2]
                 frames += 1
                 rows = pairs = 0
@@ -416,8 +416,26 @@ def write_case(out_dir, case, outputs, flags, with_input=True):
     print(f"{case.name}: {len(case.chunks)} chunks, {len(stream)} transfers in, {len(outputs)} out, flags {flags:#x}")
 
 
+def check_repeats(case, outputs):
+    """A chunk that repeats the stream of the one before, at other settings,
+    differs from it in every output row, so a bench sees the wrong settings
+    in any row."""
+    frames = split_frames(outputs)
+    for index in range(1, len(case.chunks)):
+        before, chunk = case.chunks[index - 1], case.chunks[index]
+        if chunk["stream"] is not before["stream"]:
+            continue
+        (first_before, count), (first, _) = frames[index - 1], frames[index]
+        for row in range(count // OUT_PAIRS):
+            offset = row * OUT_PAIRS
+            if (outputs[first_before + offset:first_before + offset + OUT_PAIRS]
+                    == outputs[first + offset:first + offset + OUT_PAIRS]):
+                sys.exit(f"{case.name}: '{chunk['note']}' gives row {row} as the chunk before does")
+
+
 def build(out_dir, case, with_input=True):
     outputs, flags = evaluate(case)
+    check_repeats(case, outputs)
     write_case(out_dir, case, outputs, flags, with_input)
 
 
@@ -497,6 +515,44 @@ def case_contours():
     case.add(transfers(tall(300)), (4, 0, 300), note="tall")
     case.add(transfers(long_runs(8)), (4, 0, 8), note="long runs")
     case.add(transfers(composite(6, 34)), (4, 0, 6), note="long line period")
+    return case
+
+
+# Settings handover
+
+# Set A is in force when a checked frame's first transfer is accepted, and
+# set B, which changes CONTROL alone, is received after it. The frames of
+# the cut need a sixth row, so there both sets have HEIGHT 8.
+HANDOVER_SETS = ((7, 0, 4, 0), (3, 1, 4, 1))
+HANDOVER_CUT_SETS = ((7, 0, 8, 0), (3, 1, 8, 1))
+
+
+def handover_frame(case, rows, sets, note, flags=0, back_to_back=False):
+    """One frame twice, at set A and then at set B."""
+    stream = transfers(threshold_tail(rows))
+    case.add(stream, sets[0], flags, f"{note}, set A", back_to_back)
+    case.add(stream, sets[1], note=f"{note}, set B")
+
+
+def case_handover():
+    """Chunks in the order that the bench plays them: a frame that starts in
+    a stall and the frame after it; a frame, the next one right behind its
+    last transfer and the frame after; a frame cut after three transfers of
+    its sixth row, the next one and the frame after. Each frame that the
+    bench checks comes at both sets."""
+    case = Case("handover")
+    handover_frame(case, contour_runs(4, 80), HANDOVER_SETS, "start in a stall")
+    handover_frame(case, contour_runs(4, 81), HANDOVER_SETS, "frame after the stall")
+
+    case.add(transfers(threshold_tail(contour_runs(4, 82))), HANDOVER_SETS[0], note="frame before")
+    handover_frame(case, contour_runs(4, 83), HANDOVER_SETS, "right behind", back_to_back=True)
+    handover_frame(case, contour_runs(4, 84), HANDOVER_SETS, "frame after the one behind")
+
+    rows = threshold_tail(contour_runs(6, 85))
+    case.add(transfers(rows[:5]) + transfers(rows[5:], sof=False)[:3], HANDOVER_CUT_SETS[0],
+             note="cut in the sixth row")
+    handover_frame(case, contour_runs(8, 86), HANDOVER_CUT_SETS, "after the cut", EARLY_SOF, back_to_back=True)
+    handover_frame(case, contour_runs(8, 87), HANDOVER_CUT_SETS, "frame after the cut")
     return case
 
 
@@ -879,7 +935,7 @@ def compare_rule(rule):
 
 
 BUILDERS = {"workload": case_workload, "stalls": case_stalls, "settings": case_settings, "framing": case_framing,
-            "contours": case_contours, "seam_right": case_seam_right}
+            "contours": case_contours, "seam_right": case_seam_right, "handover": case_handover}
 
 
 def main():
