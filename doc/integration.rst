@@ -36,9 +36,10 @@ Stream alignment
 ----------------
 
 Latency is fixed for every pixel: four input line periods plus 40 clocks, as
-long as the input lines arrive as 512 back-to-back transfers and ``out_ready``
-stays high. The timing generator should therefore start output line ``r``
-56 clocks after the first transfer of input line ``r + 4``. The first 16
+long as the input lines arrive as 512 back-to-back transfers, the line period
+stays within the limit in *Diver-DBN interface* (Input stream) and
+``out_ready`` stays high. The timing generator should therefore start output
+line ``r`` 56 clocks after the first transfer of input line ``r + 4``. The first 16
 transfers of each input line are guard columns, which accounts for the
 difference between 56 and 40.
 
@@ -63,9 +64,10 @@ clock          period  shift      note
 
 ``rst_n`` and ``apb_rst_n`` may be asserted at any time, alone or together.
 Their minimum low times are 4 cycles of their own clock. Each domain's reset is
-released through a two-flop synchroniser, which ``test_mode`` bypasses. The
-settings are sent to the core again after either reset, so software only needs
-to commit once.
+released through a two-flop synchroniser, which ``test_mode`` bypasses. After
+``rst_n`` alone the committed set is sent to the core again without a commit.
+After ``apb_rst_n`` the registers and the committed set are back at their reset
+values, so software must write the registers and commit again.
 
 Port budgets
 ------------
@@ -122,10 +124,10 @@ The kit update bans ``sg13g2_nand2b_1``, ``sg13g2_nor2b_1`` and
 ``sg13g2_dlygate4sd1_1`` and raises wire capacitance on Metal1 to Metal5 by
 12%, and the block takes it by an ECO that keeps the outline, pins and
 macros. Only the views of the ECO database belong to the chip. Both
-sign-offs pass at release 1.0, and the README gives the run and its figures.
-Its Liberty views and SPEF
-use the updated kit, and the chip must time the block with the updated kit's
-cells and extraction rules too. The instance report lists what the ECO changed.
+sign-offs pass, and the README gives the release, its run and the figures. The
+ECO database's Liberty views and SPEF use the updated kit, and the chip must
+time the block with the updated kit's cells and extraction rules too. The
+instance report lists what the ECO changed.
 
 Hand-off views
 --------------

@@ -57,16 +57,23 @@ transfer of row 0 carries ``in_sof``. The frame height ``H`` comes from the
 except that ``in_ready`` is low
 
 * while the core is in reset,
-* in the clock after each edge at which ``out_ready`` is low, with or without
-  traffic (the stall reaches the input a clock later, and one more transfer may
-  be accepted in that clock),
+* at the second edge after each edge at which ``out_ready`` is low, with or
+  without traffic, while one more transfer can still be accepted at the edge
+  in between,
 * while a short line is padded,
-* from the end of a frame's last row until its flush has finished, its last
-  output has left and the next settings are applied,
-* after an early start of frame, until the old frame has drained.
+* from the end of a frame's last row through its flush, rising again one clock
+  after the transfer of the flush's last output,
+* after an early start of frame, until the old frame's last output has left.
+
+In the last three cases ``in_ready`` falls a clock after the transfer that ends
+the short line, ends the frame's last row or carries the early ``in_sof``, so
+one more transfer can be accepted. It waits until the pad, flush or drain is
+over.
 
 The upstream must leave at least four line periods plus 40 clocks of blanking
-between frames. Line blanking is free.
+between frames. Line blanking is free up to a line period of 65,535 clocks.
+With longer lines the last four output rows leave early, but their data is
+unchanged.
 
 Malformed input is repaired as *Diver-DBN design plan* (Framing) describes, and
 each case sets a status flag.
@@ -88,7 +95,8 @@ Latency is counted for each pixel, from the clock of the input transfer that
 carries it to the clock of the output transfer that carries it. For a line
 whose transfers come back to back, with ``out_ready`` high, it is four input
 line periods plus 40 clocks, for every pixel, including those of the last four
-rows. The output line therefore starts ``56`` clocks after the first transfer of
+rows as long as the line period is within the limit given under Input stream.
+The output line therefore starts ``56`` clocks after the first transfer of
 the input line four rows below, because the first 16 transfers of a line are
 guard columns.
 
@@ -105,7 +113,8 @@ offset   name         access  fields (reset value)
                               [11:8] ``THRESHOLD`` (4)
 0x004    ``HEIGHT``   RW      [11:0] ``HEIGHT`` (2160), rows a frame
 0x008    ``COMMIT``   RW      write: [0] = 1 commits the set. read: [0] ``BUSY``,
-                              a committed set has not yet reached the core
+                              a commit has not yet reached the core (the sends
+                              after a reset do not set it)
 0x00C    ``STATUS``   RW1C    [0] ``SHORT_LINE``, [1] ``LONG_LINE``,
                               [2] ``EARLY_SOF``, [3] ``MISSING_SOF`` (all 0)
 0x010    ``ID``       RO      0x44424E00 plus ``LOOKAHEAD`` (0x44424E20 at 32)
@@ -113,14 +122,15 @@ offset   name         access  fields (reset value)
 
 ``SEAM_RIGHT`` is set on a strip whose right edge faces another strip (strips
 0 to 2 of the panel) and cleared on strip 3, as *Diver-DBN design plan* (Strip
-seams) describes. Like ``BYPASS`` and ``THRESHOLD``, it goes to the core with
-a commit and is applied at the next frame start.
+seams) describes. Like ``BYPASS`` and ``THRESHOLD``, it reaches the core with
+a commit and is taken up by a frame as described under Settings handover.
 
 A write of a value below 4 to ``HEIGHT`` stores 4, and one above 4092 stores
 4092, because the row count of a frame runs to ``H + 3`` in 12 bits.
 
 An access to any other offset, or with ``apb_paddr[1:0]`` not zero, completes
-with ``apb_pslverr`` high, reads 0 and changes nothing.
+with ``apb_pslverr`` high, reads 0 and changes nothing. A write to ``ID``
+completes without error and changes nothing.
 
 APB timing
 ~~~~~~~~~~
@@ -139,9 +149,7 @@ The registers ``CONTROL`` and ``HEIGHT`` are working copies. Writing
 ``COMMIT[0] = 1`` copies both, in that cycle, into the committed set, which is
 held in the APB domain and returns to the reset values with ``apb_rst_n``.
 The committed set is then sent to the core as a whole through a
-request/acknowledge handshake. The core applies the latest set it has received
-at the next frame start, once the previous frame's last output has left, so a
-frame never mixes two settings.
+request/acknowledge handshake.
 
 A send is started whenever one is pending and no handshake is outstanding. A
 send becomes pending on each commit, at the end of an APB reset, and when the
@@ -153,7 +161,10 @@ until the core has received a set that includes it.
 When no handshake is outstanding a committed set reaches the core within 4
 ``apb_clk`` cycles plus 4 ``clk`` cycles of the commit's access phase. A set is
 in force for a frame when the core has received it before the frame's first
-transfer is accepted.
+transfer is accepted, however long that transfer then waits (at a stall at the
+frame start, behind the flush that follows a short vertical blanking, or in the
+drain after an early start of frame). A set received later can only apply to a
+later frame, so a frame never mixes two settings.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -164,8 +175,7 @@ case                                       outcome
 two writes to ``CONTROL`` then a commit    the second write's value is committed
 a write after a commit, before the send    not sent; the committed set is unchanged
 commit while a send is in flight           the newer set is sent after the current one
-                                           completes; the core applies the latest it has
-                                           received at its next frame start
+                                           completes
 commit in the cycle ``apb_rst_n`` falls    lost; the reset values are sent after the reset
 commit while ``rst_n`` is low              completes on APB in two cycles; the set reaches
                                            the core after its reset ends
@@ -191,8 +201,12 @@ Status
 
 The core reports each framing event to the APB domain through a second
 handshake. An event sets its flag in ``STATUS`` within 4 ``clk`` cycles plus 4
-``apb_clk`` cycles, and events that come while a report is in flight are
-gathered into the next one. Events of a core that is in reset are not reported.
+``apb_clk`` cycles, counted from the clock in which the input port checks the
+event's transfer at the head of the input skid. That is the clock cycle that
+starts with the transfer's edge, unless a stall, or a pad, flush or drain that
+the transfer waits behind, delays it. Events that come while a report is in
+flight are gathered into the next one, and events of a core that is in reset
+are not reported.
 
 Resets
 ------

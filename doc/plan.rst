@@ -347,9 +347,12 @@ Bypass and settings
 ~~~~~~~~~~~~~~~~~~~
 
 A frame is processed with one set of settings (bypass, seam right, threshold,
-height). The
-set in force is the latest one that the core has received before the frame's
-first transfer is accepted, as the interface notes define.
+height), chosen by the rule in *Diver-DBN interface* (Settings handover). The
+input register captures the latest set that the core has received beside each
+transfer, and the set travels with the transfer through the skid. A frame
+starts only when the pipeline is empty, and the input port then applies the
+set that the frame's first transfer carries, so every slot of the frame sees
+that set alone.
 
 Framing
 -------
@@ -363,14 +366,17 @@ case                        outcome
 ==========================  ==================================================
 short line                  ``in_eol`` before the 512th transfer: the line is
                             padded to 512 transfers by repeating its last pair,
-                            with ``in_ready`` low while the pad is inserted.
-                            Flag ``SHORT_LINE``.
+                            one pad slot a clock where back-to-back transfers
+                            would have been, with ``in_ready`` low while the
+                            pad is inserted. Flag ``SHORT_LINE``.
 long line                   no ``in_eol`` on the 512th transfer: later
                             transfers are accepted and dropped up to and
-                            including the next one with ``in_eol``. Flag
-                            ``LONG_LINE``, raised at the 512th transfer. A
-                            dropped transfer with ``in_sof`` ends the drop
-                            and is taken as a start of frame.
+                            including the next one with ``in_eol``, also
+                            after a frame's last row, without
+                            ``MISSING_SOF``. Flag ``LONG_LINE``, raised at
+                            the 512th transfer. A dropped transfer with
+                            ``in_sof`` ends the drop and is taken as a start
+                            of frame.
 missing start of frame      a transfer without ``in_sof`` while no frame is
                             open (after reset, or after the last row of a
                             frame): it is accepted and dropped. Flag
@@ -467,13 +473,17 @@ Frame start, end and flush
 
 The first four rows of a frame only fill the line buffers. After the last row
 the block flushes four more rows from the line buffers. Each flush row starts
-one input line period after the one before it, measured between the first
-transfers of the frame's last two rows, and sends its 512 slots at one a clock.
-The last four output rows therefore leave at the same latency as the others.
-``in_ready`` stays low from the end of the last row until the flush's last
-output has left and the next settings are applied. The upstream must therefore
-leave four line periods plus 40 clocks of vertical blanking between frames
-(a strip at 60 Hz has about 90 lines of it).
+one input line period after the one before it and sends its 512 slots at one a
+clock. The period is measured between the first transfers of the frame's last
+two rows, in clocks without a stall, counted from the clock in which the first
+of them leaves the input skid to the clock in which the second does. With lines
+of back-to-back transfers and ``out_ready`` high this equals the period at the
+port, and the last four output rows leave at the same latency as the others.
+The count saturates, so with lines longer than the limit in *Diver-DBN
+interface* (Input stream) the flush rows start early. ``in_ready`` stays low
+from the end of the last row until the flush's last output has left. The
+upstream must therefore leave four line periods plus 40 clocks of vertical
+blanking between frames (a strip at 60 Hz has about 90 lines of it).
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
