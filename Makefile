@@ -75,7 +75,7 @@ INPUTS_3_pdn := $(FLOW)/pdn.tcl $(SETTINGS_3_pdn) $(OPENROAD_INPUTS)
 INPUTS_4_place := $(FLOW)/place.tcl $(FLOW)/scan.tcl $(FLOW)/checks.tcl $(FLOW)/endpoints.tcl $(SETTINGS_4_place) $(OPENROAD_INPUTS)
 INPUTS_5_cts := $(FLOW)/cts.tcl $(FLOW)/clock_balance.tcl $(FLOW)/port_clock.tcl $(FLOW)/$(DESIGN)/clock.tcl $(SETTINGS_5_cts) $(OPENROAD_INPUTS)
 INPUTS_6_route := $(FLOW)/route.tcl $(SETTINGS_6_route) $(OPENROAD_INPUTS)
-INPUTS_6_eco := $(FLOW)/eco.tcl $(FLOW)/limit_misses.tcl $(SETTINGS_6_eco) $(OPENROAD_INPUTS)
+INPUTS_6_eco := $(FLOW)/eco.tcl $(FLOW)/clock_balance.tcl $(FLOW)/limit_misses.tcl $(SETTINGS_6_eco) $(OPENROAD_INPUTS)
 INPUTS_7_finish := $(FLOW)/finish.tcl $(FLOW)/stream.py $(SETTINGS_7_finish) $(OPENROAD_INPUTS)
 
 ENVIRONMENT_1_synth = DESIGN=$(DESIGN) LOOKAHEAD=$(LOOKAHEAD) $(shell $(YOSYS) -V)

@@ -7,7 +7,12 @@
 # outline the trees' means lay up to 0.7 ns apart. Each round, every tree
 # whose mean arrival at clock_balance_corner is more than clock_balance_lead
 # before the latest mean gets one buffer in front of its root. The rounds
-# are reported in cts_clock_balance.txt.
+# are reported in STAGE_clock_balance.txt.
+#
+# With clock_balance_extracted set, the stage has its extracted parasitics
+# loaded and an incremental global route open: the means are read on the
+# routed wires, and the new buffers, each beside the root that it feeds, are
+# timed without wires of their own until the stage routes them.
 
 # Register sinks of each tree under a clock net, and whether a clock gate
 # hangs there too
@@ -43,8 +48,11 @@ proc subtree_sinks {net} {
 set fp [open $reports/${stage}_clock_balance.txt w]
 puts $fp "Trees of $clock_balance_clock within $clock_balance_lead ns of the latest mean at $clock_balance_corner"
 set added 0
+set extracted [expr {[info exists clock_balance_extracted] && $clock_balance_extracted}]
 for {set round 1} {$round <= $clock_balance_rounds + 1} {incr round} {
-  estimate_parasitics -global_routing
+  if {!$extracted} {
+    estimate_parasitics -global_routing
+  }
   set register_tree [dict create]
   set total [dict create]
   set count [dict create]
@@ -96,7 +104,9 @@ for {set round 1} {$round <= $clock_balance_rounds + 1} {incr round} {
   # nothing but that tree's registers below it. The parasitics are read
   # outside the incremental global route, which the estimate upsets.
   array unset ::subtree
-  global_route -start_incremental
+  if {!$extracted} {
+    global_route -start_incremental
+  }
   foreach source $early {
     set net [[[dict get $first $source] findITerm CLK] getNet]
     set root ""
@@ -113,10 +123,12 @@ for {set round 1} {$round <= $clock_balance_rounds + 1} {incr round} {
       puts $fp "  $source has no root of its own and stays"
       continue
     }
-    delay_leaf $root balance_$round $clock_balance_buffer
+    delay_leaf $root [expr {$extracted ? "${stage}_" : ""}]balance_$round $clock_balance_buffer
     incr added
   }
-  global_route -end_incremental
+  if {!$extracted} {
+    global_route -end_incremental
+  }
 }
 puts $fp "$added buffers added"
 close $fp

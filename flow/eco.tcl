@@ -41,6 +41,15 @@ foreach inst [$block getInsts] {
 step "repair"
 global_route -start_incremental
 
+# The clock trees were balanced on global routes, which misjudge how the
+# routed clock wires go round the macro rows. In run trial-j the line
+# buffers' and the window's channel A trees arrived about 0.5 ns before the
+# other trees once routed and extracted, and an SRAM of line buffer 3 was
+# clocked 0.43 ns after some of its capture flops on channel A (-0.29 ns of
+# setup). The trees are balanced again here on the extracted wires.
+set clock_balance_extracted 1
+source $flow_dir/clock_balance.tcl
+
 # The SRAMs' read data pins allow 64 fF at the slow corner. Global routing
 # kept some of the long wires to their capture flops under that, and the
 # routed wires of run release-b were extracted at up to 75.5 fF. A net whose

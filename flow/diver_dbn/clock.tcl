@@ -248,7 +248,15 @@ foreach sram $srams {
   # at the slow corner, on the worst setup path (+0.047 ns). Two levels up,
   # this stage put it 0.110 ns before their mean instead of 0.109 ns after
   # (a trial on release-g's placement).
-  set levels [expr {int([ord::dbu_to_microns [lindex $best 1]] / $clock_max_wire_length)}]
+  #
+  # It also hangs sram_clock_lead_levels higher, so that the SRAM clocks a
+  # little before its capture flops. Its read path binds (6.99 ns from clock
+  # to output at the slow corner), while its address and data inputs have
+  # about 5 ns to spare. In run trial-j, once the trees were balanced on the
+  # extracted wires, an SRAM of line buffer 3 on channel B's tree shared only
+  # the clock root with a capture flop on channel A's, and the derates on
+  # the rest of both branches left its read path +0.04 ns.
+  set levels [expr {int([ord::dbu_to_microns [lindex $best 1]] / $clock_max_wire_length) + $sram_clock_lead_levels}]
   set climbed 0
   while {$climbed < $levels} {
     set up [[[driver_of $parent] getInst] findITerm A]

@@ -9,6 +9,9 @@ set hold_margin 0.05
 set setup_margin 0.0
 set clock_gate_pattern sg13g2_*lgcp*
 set clock_max_wire_length 400
+# Tree levels that each SRAM's clock buffer hangs above its place, so that
+# the SRAM clocks ahead of the flops that capture its read data
+set sram_clock_lead_levels 2
 # Registers hung on a branch or this far (um) from their leaf driver get a
 # buffer of their own.
 set clock_stray_distance 150
