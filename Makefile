@@ -133,6 +133,7 @@ ci:
 	status=0; python3 scripts/check_floorplan.py tests/cases/floorplan_broken.def --top-layer TopMetal1 \
 	  --floorplan-report tests/cases/floorplan_release_1_0.txt || status=$$?; \
 	  test $$status -eq 1
+	python3 tests/cases/bad_inputs.py unconstrained
 
 model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -184,6 +185,8 @@ signoff_kit_update:
 	$(call check,eco_scan_shift_sim,python3 scripts/scan_shift_sim.py $(BUILD_ECO)/7_finish.v --odb $(BUILD_ECO)/7_finish.odb --report $(BUILD)/reports/scan_chains.txt --jobs 4)
 	$(call check,eco_reset_x_sim,python3 scripts/reset_x_sim.py $(BUILD_ECO)/7_finish.v)
 	$(call check,eco_check_topmetal2,python3 scripts/check_topmetal2.py $(BUILD_ECO)/7_finish.gds)
+	$(call check,eco_clock_report,FLOW_HOME=$(KIT_FLOW_HOME) ODB=$(BUILD_ECO)/7_finish.odb SPEF=$(BUILD_ECO)/7_finish_CORNER.spef SDC=constraints/$(DESIGN)_func.sdc OUT=$(BUILD_ECO)/reports/clock_report.txt $(OPENROAD_RUN) scripts/clock_report.tcl)
+	$(call check,eco_scan_enable_timing,FLOW_HOME=$(KIT_FLOW_HOME) ODB=$(BUILD_ECO)/7_finish.odb SPEF=$(BUILD_ECO)/7_finish_CORNER.spef OUT=$(BUILD_ECO)/reports/scan_enable_timing.txt $(OPENROAD_RUN) scripts/scan_enable_timing.tcl)
 
 # The release bars on both sign-offs, on the build that make signoff left
 release:

@@ -2,19 +2,56 @@
 # ODB=DB [SPEF=DIR/CORNER.spef [SPEF_TYP=FILE]] [SDC=FILE] [OUT=FILE] openroad -exit -no_init scripts/clock_report.tcl
 # The typical corner reads SPEF_TYP where it is given (the flow's nominal
 # extraction has no corner in its name), and SPEF with CORNER as typ if not.
+# FLOW_HOME chooses the cells' Liberty: the kit update's flow folder for its ECO database.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set corners {slow typ fast}
 set clocks {clk apb_clk}
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+
+foreach name {ODB FLOW_HOME PDK_ROOT} {
+  if {![info exists ::env($name)]} {
+    puts "CLOCK REPORT FAIL: $name is not set"
+    exit 1
+  }
+}
+# The flow's corners and the typical one
+source $root/flow/diver_dbn/setup.tcl
+set libraries [dict create \
+  slow [dict get $corner_libs slow] \
+  typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib] \
+  fast [dict get $corner_libs fast]]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/diver_dbn_func.sdc"}]
+
+# Parasitics of each corner; none where they are estimated from placement.
+# CORNER in the SPEF path stands for the corner's name.
+set spefs {}
+foreach corner $corners {
+  if {$corner eq "typ" && [info exists ::env(SPEF_TYP)]} {
+    dict set spefs $corner $::env(SPEF_TYP)
+  } elseif {[info exists ::env(SPEF)]} {
+    dict set spefs $corner [string map [list CORNER $corner] $::env(SPEF)]
+  } else {
+    dict set spefs $corner {}
+  }
+}
+
+proc numbers {words} {
+  foreach word $words {
+    if {![regexp {^-?\d+(\.\d*)?([eE][-+]?\d+)?$} $word]} {
+      return 0
+    }
+  }
+  return 1
+}
 
 # Whole report
 # Each corner is read in an openroad session of its own, because a latency
 # computed with several corners loaded can mix them.
 if {![info exists ::env(CORNER)]} {
-  foreach name {ODB} {
-    if {![info exists ::env($name)]} {
-      puts "CLOCK REPORT FAIL: $name is not set"
+  set inputs [list $::env(ODB) $sdc {*}[concat {*}[dict values $libraries]]]
+  foreach file [concat $inputs [lsearch -all -inline -not -exact [dict values $spefs] {}]] {
+    if {![file isfile $file]} {
+      puts "CLOCK REPORT FAIL: no $file"
       exit 1
     }
   }
@@ -30,24 +67,43 @@ if {![info exists ::env(CORNER)]} {
       puts "CLOCK REPORT FAIL: the $corner session failed"
       exit 1
     }
+
+    # Rows of this corner: one for each clock, the same SRAMs as at the
+    # first corner, and the parasitics read
+    set found [dict create CLOCK {} SRAM {} SOURCE {}]
     foreach line [split $output "\n"] {
-      switch -- [lindex $line 0] {
-        CLOCK {lappend clock_rows [lrange $line 1 end]}
-        SRAM {lappend sram_rows [lrange $line 1 end]}
-        SOURCE {lappend sources "$corner [lrange $line 1 end]"}
+      if {[regexp {^(CLOCK|SRAM|SOURCE)\s(.*)$} $line -> kind row]} {
+        dict lappend found $kind [regexp -all -inline {\S+} $row]
       }
     }
+    foreach {kind fields} {CLOCK 7 SRAM 9} {
+      foreach row [dict get $found $kind] {
+        if {[llength $row] != $fields || [lindex $row 0] ne $corner || ![numbers [lrange $row 2 end]]} {
+          puts "CLOCK REPORT FAIL: unparsed result $kind $row"
+          exit 1
+        }
+      }
+    }
+    set srams [lsort [lmap row [dict get $found SRAM] {lindex $row 1}]]
+    if {![info exists first_srams]} {
+      set first_srams $srams
+    }
+    if {[lsort [lmap row [dict get $found CLOCK] {lindex $row 1}]] ne [lsort $clocks]
+        || [llength $srams] == 0 || $srams ne $first_srams || [llength [dict get $found SOURCE]] != 1} {
+      puts "CLOCK REPORT FAIL: incomplete results at the $corner corner"
+      exit 1
+    }
+    lappend clock_rows {*}[dict get $found CLOCK]
+    lappend sram_rows {*}[dict get $found SRAM]
+    lappend sources "$corner [lindex [dict get $found SOURCE] 0]"
     puts "$corner corner: [expr {[clock seconds] - $start}] s"
   }
-  if {[llength $clock_rows] != [llength $corners] * [llength $clocks] || [llength $sram_rows] == 0
-      || [llength $sources] != [llength $corners]} {
-    puts "CLOCK REPORT FAIL: incomplete results"
-    exit 1
-  }
 
+  file mkdir [file dirname $out]
   set fp [open $out w]
   puts $fp "Clock arrival at register clock pins (ns), rising edge, no derating"
   puts $fp "Database $::env(ODB)"
+  puts $fp "Liberty $platform_dir/lib, SRAM $sram_dir/lib"
   foreach source $sources {
     puts $fp "Parasitics at [join $source {: }]"
   }
@@ -70,31 +126,13 @@ if {![info exists ::env(CORNER)]} {
 
 # One corner
 set corner $::env(CORNER)
-set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-# The kit's fast SRAM view is characterised at -55 C.
-set libraries [dict create \
-  slow [list $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib/${sram_master}_slow_1p08V_125C.lib] \
-  typ [list $platform_lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_lib/${sram_master}_typ_1p20V_25C.lib] \
-  fast [list $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_lib/${sram_master}_fast_1p32V_m55C.lib]]
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/diver_dbn_func.sdc"}]
-
 set_thread_count 4
 read_db $::env(ODB)
 foreach library [dict get $libraries $corner] {
   read_liberty $library
 }
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-unset_timing_derate
-
-# CORNER in the SPEF path stands for the corner's name.
-if {$corner eq "typ" && [info exists ::env(SPEF_TYP)]} {
-  read_spef $::env(SPEF_TYP)
-  puts "SOURCE $::env(SPEF_TYP)"
-} elseif {[info exists ::env(SPEF)]} {
-  set spef [string map [list CORNER $corner] $::env(SPEF)]
+set spef [dict get $spefs $corner]
+if {$spef ne {}} {
   read_spef $spef
   puts "SOURCE $spef"
 } else {
@@ -102,6 +140,13 @@ if {$corner eq "typ" && [info exists ::env(SPEF_TYP)]} {
   estimate_parasitics -placement
   puts "SOURCE estimated from placement"
 }
+
+# The SDC counts the port budgets from the registers' mean clock arrival,
+# which the wires change, so it is read after the parasitics.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+unset_timing_derate
 
 proc arrival {pin} {
   return [get_property $pin arrival_max_rise]

@@ -1,21 +1,34 @@
 # Setup and hold of the scan_en tree against the 40 ns shift clock, at each corner
 # ODB=DB SPEF=DIR/NAME_CORNER.spef [BUDGET_NS=16] [OUT=FILE] openroad -exit -no_init scripts/scan_enable_timing.tcl
+# FLOW_HOME chooses the cells' Liberty: the kit update's flow folder for its ECO database.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set corners {slow fast}
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set checks {setup hold}
+set sdc $root/constraints/diver_dbn_shift.sdc
+
+foreach name {ODB SPEF FLOW_HOME PDK_ROOT} {
+  if {![info exists ::env($name)]} {
+    puts "SCAN ENABLE TIMING FAIL: $name is not set"
+    exit 1
+  }
+}
+source $root/flow/diver_dbn/setup.tcl
+set spefs {}
+foreach corner $corners {
+  dict set spefs $corner [string map [list CORNER $corner] $::env(SPEF)]
+}
 
 # Whole report, one openroad session a corner
 if {![info exists ::env(CORNER)]} {
-  foreach name {ODB SPEF} {
-    if {![info exists ::env($name)]} {
-      puts "SCAN ENABLE TIMING FAIL: $name is not set"
+  foreach file [list $::env(ODB) $sdc {*}[dict values $spefs] {*}[concat {*}[dict values $corner_libs]]] {
+    if {![file isfile $file]} {
+      puts "SCAN ENABLE TIMING FAIL: no $file"
       exit 1
     }
   }
   set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$root/build/checks/scan_enable_timing.txt"}]
   set rows {}
-  set failed 0
   foreach corner $corners {
     set ::env(CORNER) $corner
     if {[catch {exec openroad -exit -no_init -no_splash [info script] 2>@1} output]} {
@@ -24,20 +37,34 @@ if {![info exists ::env(CORNER)]} {
       exit 1
     }
     foreach line [split $output "\n"] {
-      if {[lindex $line 0] eq "SLACK"} {
-        lappend rows [lrange $line 1 end]
+      if {[regexp {^SLACK\s(.*)$} $line -> row]} {
+        lappend rows [regexp -all -inline {\S+} $row]
       }
     }
   }
-  if {[llength $rows] != 2 * [llength $corners]} {
+
+  # One row a corner and check: corner check slack paths endpoint
+  set found {}
+  foreach row $rows {
+    lassign $row corner check slack paths endpoint
+    if {[llength $row] != 5 || $corner ni $corners || $check ni $checks || [dict exists $found $corner $check]
+        || ![regexp {^-?\d+(\.\d*)?([eE][-+]?\d+)?$} $slack] || ![regexp {^\d+$} $paths]} {
+      puts "SCAN ENABLE TIMING FAIL: unparsed result SLACK $row"
+      exit 1
+    }
+    dict set found $corner $check 1
+  }
+  if {[llength $rows] != [llength $corners] * [llength $checks]} {
     puts "SCAN ENABLE TIMING FAIL: incomplete results"
     exit 1
   }
 
+  set failed 0
   file mkdir [file dirname $out]
   set fp [open $out w]
   puts $fp "scan_en to the scan flops' SE pins, shift mode without case analysis on scan_en"
   puts $fp "Database $::env(ODB), parasitics $::env(SPEF)"
+  puts $fp "Liberty $platform_dir/lib, SRAM $sram_dir/lib"
   puts $fp ""
   puts $fp [format "%-6s %-6s %9s %7s  %s" corner check slack_ns paths endpoint]
   foreach row $rows {
@@ -59,22 +86,18 @@ if {![info exists ::env(CORNER)]} {
 
 # One corner
 set corner $::env(CORNER)
-set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-# The kit's fast SRAM view is characterised at -55 C.
-set libraries [dict create \
-  slow [list $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib/${sram_master}_slow_1p08V_125C.lib] \
-  fast [list $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_lib/${sram_master}_fast_1p32V_m55C.lib]]
-
 set_thread_count 4
 read_db $::env(ODB)
-foreach library [dict get $libraries $corner] {
+foreach library [dict get $corner_libs $corner] {
   read_liberty $library
 }
+read_spef [dict get $spefs $corner]
+
+# The SDC counts the port budgets from the registers' mean clock arrival,
+# which the wires change, so it is read after the parasitics.
 set ::clock_tree_built 1
-read_sdc $root/constraints/diver_dbn_shift.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef [string map [list CORNER $corner] $::env(SPEF)]
 
 # Sign-off holds scan_en at 1 in shift, so the shift constraints give it no
 # input delay. Here it switches, launched from outside on clk at the clock's
@@ -92,7 +115,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 
 # Path objects last only until the next search, so each is read at once.
-foreach check {max min} name {setup hold} {
+foreach check {max min} name $checks {
   set paths [find_timing_paths -from [get_ports scan_en] -path_delay $check \
     -group_path_count 100000 -endpoint_path_count 1]
   if {[llength $paths] == 0} {

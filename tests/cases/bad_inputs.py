@@ -21,8 +21,8 @@ def default_stage():
     return final if final.with_suffix(".odb").is_file() else ROOT / "build/diver_dbn/ci/5_cts"
 
 
-def run(command, log):
-    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+def run(command, log, environment=None):
+    result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     Path(log).write_text(result.stdout)
     return result.returncode, result.stdout
 
@@ -136,31 +136,51 @@ def scan_enable_case(stage):
     # scan_en arriving 39 ns into the 40 ns shift cycle leaves no time.
     environment = dict(os.environ, ODB=str(stage.with_suffix(".odb")), BUDGET_NS="39",
                        SPEF=str(stage) + "_CORNER.spef", OUT=str(WORK / "scan_enable_timing.txt"))
-    result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", str(ROOT / "scripts/scan_enable_timing.tcl")],
-                            env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    (WORK / "scan_enable_timing.log").write_text(result.stdout)
-    negative = re.findall(r"^(slow|fast)\s+setup\s+(-\d+\.\d+)", result.stdout, re.M)
-    return result.returncode != 0 and len(negative) == 2, f"exit {result.returncode}, setup misses {negative}"
+    code, output = run(["openroad", "-exit", "-no_init", "-no_splash", str(ROOT / "scripts/scan_enable_timing.tcl")],
+                       WORK / "scan_enable_timing.log", environment)
+    negative = re.findall(r"^(slow|fast)\s+setup\s+(-\d+\.\d+)", output, re.M)
+    return code != 0 and len(negative) == 2, f"exit {code}, setup misses {negative}"
+
+
+def unconstrained_case(stage):
+    # Two flops, the first with its D on port d, which has an input delay
+    # only in the second run.
+    counts = []
+    for delay in ("0", "1"):
+        code, output = run(["openroad", "-exit", "-no_init", "-no_splash", str(Path(__file__).parent / "unconstrained.tcl")],
+                           WORK / f"unconstrained_{delay}.log", dict(os.environ, INPUT_DELAY=delay))
+        found = re.findall(r"^unconstrained_endpoints .*$", output, re.M)
+        counts.append(found[0] if code == 0 and len(found) == 1 else f"exit {code}, {len(found)} count lines")
+    return counts == ["unconstrained_endpoints 1", "unconstrained_endpoints 0"], \
+        f"d without input delay: {counts[0]}; with it: {counts[1]}"
 
 
 CASES = {"scan": scan_case, "reset": reset_case, "topmetal2": topmetal2_case,
          "kit_update": kit_update_case, "instance_report": instance_report_case,
-         "scan_enable": scan_enable_case}
+         "scan_enable": scan_enable_case, "unconstrained": unconstrained_case}
+STAGELESS = {"topmetal2", "kit_update", "unconstrained"}
 
 
 def main():
+    global WORK
     parser = argparse.ArgumentParser(description="Run each check on an input that it must reject.")
     parser.add_argument("cases", nargs="*", help=", ".join(CASES))
     parser.add_argument("--stage", type=Path, help="netlist and database without suffix")
+    parser.add_argument("--work", type=Path, default=WORK, help="folder for the bad inputs and logs")
     args = parser.parse_args()
     unknown = set(args.cases) - set(CASES)
     if unknown:
         parser.error(f"no case {', '.join(sorted(unknown))}")
+    names = args.cases or list(CASES)
     stage = (args.stage or default_stage()).resolve()
+    staged = [name for name in names if name not in STAGELESS]
+    if staged and not stage.with_suffix(".odb").is_file():
+        parser.error(f"no {stage.with_suffix('.odb')} for {', '.join(staged)}")
+    WORK = args.work.resolve()
     WORK.mkdir(parents=True, exist_ok=True)
 
     missed = 0
-    for name in args.cases or CASES:
+    for name in names:
         rejected, detail = CASES[name](stage)
         print(f"{name:<10} {'rejected' if rejected else 'NOT REJECTED'}: {detail}")
         missed += not rejected
