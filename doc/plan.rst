@@ -744,9 +744,14 @@ would put the SRAMs on a macro tree of their own that arrives well before the
 flops that capture their read data, so their clock pins are taken off the net
 while the tree is built. Each SRAM then gets a buffer of its own on the
 nearest parent net of a register leaf of its own tree (the line buffers'
-gated clock for the line buffers, ``clk`` for the vertical state). That puts
-it near the level of its capture flops without changing its clock. The
-buffer stands beside the parent's driver and drives the wire to the SRAM.
+gated clock for the line buffers, ``clk`` for the vertical state). The
+buffer hangs two tree levels above that net, so that the SRAM clocks ahead
+of its capture flops (0.26 to 0.43 ns ahead of their mean by the tree
+stage's estimate in run trial-k). The read path binds (6.99 ns from clock
+to output at the slow corner), while the address and data inputs have about
+5 ns to spare, and an SRAM can share little more than the clock root with
+some of its capture flops, so the derates on both branches count in full.
+The buffer stands beside the parent's driver and drives the wire to the SRAM.
 That wire later gets a repeater for each 400 um (the clock wire limit), so
 the buffer hangs one tree level higher for each such length of its
 distance, on a net below the fanout limit: the state SRAMs stand 560 and
@@ -781,6 +786,12 @@ than 0.06 ns (half a buffer) before the latest tree's mean gets a
 ``sg13g2_buf_4`` in front of its root, one a round for up to eight rounds
 (``cts_clock_balance.txt``). Repair in that stage then goes back to the
 placement estimate, and the routing stage routes again from the start.
+The global routes still misjudge the routed clock wires: in run trial-j the
+channel A trees of the line buffers and of the window arrived about 0.5 ns
+before the others once routed and extracted. The timing ECO therefore
+balances the trees once more in the same way on its extracted wires, before
+its repair (``eco_clock_balance.txt``), and routes the new buffers with the
+rest of its changes.
 
 The builder leaves a few registers as outliers: hung straight on a branch
 net, or more than 150 um from their leaf driver (the input port's gated
