@@ -40,137 +40,125 @@ start = "build/diver_dbn/7_finish.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the banned sg13g2_nand2b_1 and sg13g2_nor2b_1 become their wider drive-2 cells, and where a replacement did not fit in place the legaliser moved it to the nearest free sites, as it did cells that repair sized up; every other start cell keeps its place. make eco_except writes this list from the ECO's instance report"
 except = [
-  "_38903_", "_38918_", "_39042_", "_39061_", "_39168_", "_39176_", "_39314_", "_39537_",
-  "_39584_", "_39585_", "_39648_", "_39671_", "_39859_", "_39861_", "_39872_", "_39905_",
-  "_39909_", "_39943_", "_39983_", "_40161_", "_40392_", "_40415_", "_40456_", "_40545_",
-  "_40552_", "_40564_", "_40684_", "_40725_", "_40793_", "_40829_", "_40868_", "_40869_",
-  "_40969_", "_40970_", "_40972_", "_40988_", "_41051_", "_41152_", "_41357_", "_41401_",
-  "_41433_", "_41752_", "_41933_", "_41952_", "_41963_", "_41964_", "_42250_", "_42285_",
-  "_42307_", "_42316_", "_42334_", "_42337_", "_42461_", "_42513_", "_42519_", "_42707_",
-  "_42736_", "_42749_", "_42826_", "_42959_", "_43161_", "_43208_", "_43237_", "_43299_",
-  "_43300_", "_43317_", "_43332_", "_43358_", "_43362_", "_43363_", "_43432_", "_43466_",
-  "_43483_", "_43657_", "_43666_", "_43672_", "_43798_", "_43849_", "_43988_", "_44012_",
-  "_44021_", "_44040_", "_44132_", "_44144_", "_44182_", "_44241_", "_44350_", "_44355_",
-  "_44403_", "_44461_", "_44591_", "_44640_", "_44669_", "_44676_", "_44686_", "_44721_",
-  "_44738_", "_44786_", "_44879_", "_44919_", "_44920_", "_45040_", "_45050_", "_45312_",
-  "_45347_", "_45350_", "_45354_", "_45483_", "_45570_", "_45590_", "_45594_", "_45602_",
-  "_45625_", "_45629_", "_45630_", "_45756_", "_45757_", "_45758_", "_45785_", "_45952_",
-  "_46131_", "_46173_", "_46221_", "_46309_", "_46380_", "_46433_", "_46502_", "_46528_",
-  "_46542_", "_46557_", "_46560_", "_46562_", "_46709_", "_46777_", "_46860_", "_46920_",
-  "_46928_", "_46944_", "_47002_", "_47035_", "_47042_", "_47407_", "_47588_", "_47651_",
-  "_47665_", "_47721_", "_47733_", "_47767_", "_47837_", "_47861_", "_47865_", "_47923_",
-  "_47935_", "_47972_", "_48026_", "_48127_", "_48162_", "_48223_", "_48259_", "_48336_",
-  "_48361_", "_48403_", "_48467_", "_48645_", "_48688_", "_48729_", "_48795_", "_48797_",
-  "_48799_", "_48805_", "_48826_", "_48983_", "_49071_", "_49101_", "_49117_", "_49289_",
-  "_49315_", "_49319_", "_49453_", "_49492_", "_49560_", "_49592_", "_49599_", "_49615_",
-  "_49639_", "_49663_", "_49743_", "_49749_", "_49766_", "_49774_", "_49783_", "_49796_",
-  "_49797_", "_49805_", "_49850_", "_49853_", "_49959_", "_50107_", "_50336_", "_50352_",
-  "_50418_", "_50528_", "_50546_", "_50638_", "_50686_", "_50754_", "_50767_", "_50912_",
-  "_50988_", "_50989_", "_51012_", "_51027_", "_51028_", "_51074_", "_51081_", "_51124_",
-  "_51134_", "_51187_", "_51190_", "_51197_", "_51266_", "_51313_", "_51476_", "_51584_",
-  "_51679_", "_51729_", "_51752_", "_51758_", "_51795_", "_51806_", "_51834_", "_51840_",
-  "_51871_", "_51878_", "_51880_", "_51898_", "_51922_", "_52016_", "_52065_", "_52121_",
-  "_52254_", "_52292_", "_52321_", "_52486_", "_52496_", "_52505_", "_52520_", "_52533_",
-  "_52551_", "_52552_", "_52592_", "_52595_", "_52622_", "_52636_", "_52706_", "_52770_",
-  "_52803_", "_52859_", "_52933_", "_53013_", "_53021_", "_53082_", "_53092_", "_53142_",
-  "_53152_", "_53182_", "_53212_", "_53242_", "_53272_", "_53302_", "_53352_", "_53392_",
-  "_53442_", "_53482_", "_53499_", "_53539_", "_53547_", "_53551_", "_53563_", "_53567_",
-  "_53571_", "_53575_", "_53578_", "_53580_", "_53604_", "_53651_", "_53662_", "_53663_",
-  "_53690_", "_53712_", "_53728_", "_53875_", "_53888_", "_53893_", "_53919_", "_53955_",
-  "_54012_", "_54081_", "_54089_", "_54101_", "_54107_", "_54119_", "_54131_", "_54217_",
-  "_54257_", "_54275_", "_54300_", "_54306_", "_54392_", "_54674_", "_54685_", "_54701_",
-  "_54713_", "_54723_", "_54743_", "_54759_", "_54771_", "_54799_", "_54874_", "_54876_",
-  "_54918_", "_54933_", "_54959_", "_55785_", "_55857_", "_55865_", "_55976_", "_56045_",
-  "_56051_", "_56058_", "_56103_", "_56191_", "_56228_", "_56311_", "_56362_", "_56399_",
-  "_56419_", "_56451_", "_56453_", "_56491_", "_56492_", "_56499_", "_56658_", "_56721_",
-  "_56781_", "_56792_", "_56836_", "_56841_", "_56873_", "_56874_", "_56882_", "_56890_",
-  "_56894_", "_56898_", "_56906_", "_56918_", "_56930_", "_56934_", "_56938_", "_56942_",
-  "_56950_", "_56958_", "_56962_", "_56970_", "_56978_", "_56986_", "_56990_", "_56998_",
-  "_57002_", "_57006_", "_57010_", "_57014_", "_57026_", "_57030_", "_57034_", "_57038_",
-  "_57042_", "_57046_", "_57054_", "_57058_", "_57062_", "_57066_", "_57070_", "_57074_",
-  "_57078_", "_57090_", "_57094_", "_57098_", "_57102_", "_57106_", "_57110_", "_57126_",
-  "_57130_", "_57134_", "_57138_", "_57142_", "_57146_", "_57154_", "_57240_", "_57329_",
-  "_57351_", "_57399_", "_57467_", "_57571_", "_57589_", "_57616_", "_57622_", "_57630_",
-  "_57640_", "_57649_", "_57653_", "_57671_", "_57770_", "_57788_", "_57794_", "_57887_",
-  "_57899_", "_57908_", "_57911_", "_57924_", "_57941_", "_57951_", "_57955_", "_57966_",
-  "_57979_", "_58051_", "_58079_", "_58124_", "_58188_", "_58193_", "_58197_", "_58199_",
-  "_58205_", "_58209_", "_58229_", "_58235_", "_58239_", "_58240_", "_58255_", "_58297_",
-  "_58301_", "_58312_", "_58314_", "_58315_", "_58316_", "_58324_", "_58325_", "_58346_",
-  "_58353_", "_58354_", "_58360_", "_58361_", "_58366_", "_58374_", "_58387_", "_58388_",
-  "_58397_", "_58398_", "_58421_", "_58484_", "_58488_", "_58534_", "_58536_", "_58539_",
-  "_58547_", "_58549_", "_58563_", "_58566_", "_58568_", "_58569_", "_58584_", "_58611_",
-  "_58612_", "_58613_", "_58620_", "_58623_", "_58636_", "_58637_", "_58651_", "_58681_",
-  "_58716_", "_58719_", "_58731_", "_58751_", "_58788_", "_58806_", "_58812_", "_58820_",
-  "_58885_", "_58890_", "_58904_", "_58923_", "_58928_", "_58933_", "_59046_", "_59061_",
-  "_59081_", "_59082_", "_59119_", "_59157_", "_59160_", "_59272_", "_59279_", "_59397_",
-  "_59441_", "_59565_", "_59625_", "_59688_", "_59708_", "_59709_", "_59717_", "_59743_",
-  "_59758_", "_59784_", "_59786_", "_59788_", "_59789_", "_59844_", "_59848_", "_59875_",
-  "_59882_", "_59908_", "_59921_", "_59929_", "_60030_", "_60034_", "_60040_", "_60042_",
-  "_60085_", "_60128_", "_60197_", "_60235_", "_60241_", "_60247_", "_60269_", "_60315_",
-  "_60448_", "_60600_", "_60614_", "_60629_", "_60744_", "_60752_", "_60763_", "_60782_",
-  "_60790_", "_60837_", "_60838_", "_60846_", "_60860_", "_60954_", "_60983_", "_60999_",
-  "_61011_", "_61095_", "_61132_", "_61152_", "_61292_", "_61300_", "_61316_", "_61385_",
-  "_61421_", "_61431_", "_61485_", "_61507_", "_61543_", "_61614_", "_61688_", "_61751_",
-  "_61805_", "_61817_", "_61837_", "_61845_", "_61849_", "_61868_", "_61993_", "_62029_",
-  "_62038_", "_62040_", "_62091_", "_62146_", "_62220_", "_62244_", "_62248_", "_62291_",
-  "_62558_", "_62559_", "_62565_", "_62608_", "_62662_", "_62738_", "_62752_", "_62774_",
-  "_62780_", "_62782_", "_62783_", "_62786_", "_62787_", "_62788_", "_62789_", "_62798_",
-  "_62806_", "_62838_", "_62856_", "_62858_", "_62873_", "_62882_", "_62899_", "_62905_",
-  "_62922_", "_62963_", "_62979_", "_63010_", "_63020_", "_63054_", "_63065_", "_63098_",
-  "_63142_", "_63162_", "_63196_", "_63225_", "_63268_", "_63338_", "_63415_", "_63536_",
-  "_63571_", "_63584_", "_63623_", "_63661_", "_63714_", "_63715_", "_63716_", "_63741_",
-  "_63813_", "_63817_", "_63819_", "_63820_", "_63861_", "_63869_", "_63875_", "_63883_",
-  "_63919_", "_63933_", "_63935_", "_63947_", "_63959_", "_64019_", "_64069_", "_64090_",
-  "_64091_", "_64098_", "_64134_", "_64167_", "_64193_", "_64204_", "_64208_", "_64215_",
-  "_64216_", "_64220_", "_64277_", "_64290_", "_64307_", "_64308_", "_64320_", "_64321_",
-  "_64334_", "_64335_", "_64343_", "_64384_", "_64578_", "_64614_", "_64652_", "_64669_",
-  "_64680_", "_64718_", "_64876_", "_64893_", "_64915_", "_65039_", "_65057_", "_65100_",
-  "_65125_", "_65214_", "_65217_", "_65257_", "_65301_", "_65322_", "_65379_", "_65392_",
-  "_65396_", "_65411_", "_65418_", "_65436_", "_65537_", "_65550_", "_65688_", "_65699_",
-  "_65740_", "_65783_", "_65789_", "_65795_", "_65804_", "_65834_", "_65872_", "_65893_",
-  "_65900_", "_65901_", "_65916_", "_65954_", "_65963_", "_65965_", "_65975_", "_66015_",
-  "_66026_", "_66052_", "_66131_", "_66243_", "_66512_", "_66513_", "_66540_", "_66660_",
-  "_66674_", "_66693_", "_66720_", "_66922_", "_66991_", "_67044_", "_67085_", "_67141_",
-  "_67358_", "_67402_", "_67559_", "_67703_", "_67803_", "_67832_", "_67900_", "_67902_",
-  "_67927_", "_68020_", "_68036_", "_68046_", "_68068_", "_68083_", "_68136_", "_68152_",
-  "_68224_", "_68252_", "_68270_", "_68286_", "_68287_", "_68302_", "_68309_", "_68310_",
-  "_68318_", "_68626_", "_68684_", "_68689_", "_68730_", "_68738_", "_68868_", "_68888_",
-  "_68958_", "_68962_", "_68963_", "_68965_", "_68974_", "_68985_", "_69014_", "_69062_",
-  "_69095_", "_69096_", "_69098_", "_69099_", "_69126_", "_69207_", "_69228_", "_69428_",
-  "_69431_", "_69493_", "_69515_", "_69516_", "_69565_", "_69599_", "_69650_", "_69651_",
-  "_69663_", "_69689_", "_69715_", "_69755_", "_69757_", "_69810_", "_69822_", "_69852_",
-  "_69864_", "_69867_", "_69923_", "_69956_", "_70182_", "_70225_", "_70228_", "_70282_",
-  "_70292_", "_70312_", "_70325_", "_70353_", "_70409_", "_70431_", "_70449_", "_70474_",
-  "_70478_", "_70534_", "_70535_", "_70547_", "_70548_", "_70558_", "_70583_", "_70608_",
-  "_70643_", "_70653_", "_70676_", "_70780_", "_70839_", "_70846_", "_70922_", "_71012_",
-  "_71053_", "_71072_", "_71124_", "_71129_", "_71218_", "_71247_", "_71249_", "_71250_",
-  "_71258_", "_71277_", "_71288_", "_71300_", "_71325_", "_71397_", "_71498_", "_71538_",
-  "_71539_", "_71611_", "_71615_", "_71653_", "_71666_", "_71712_", "_71734_", "_71938_",
-  "_71984_", "_71999_", "_72061_", "_72207_", "_72232_", "_72266_", "_72301_", "_72361_",
-  "_72382_", "_72428_", "_72446_", "_72464_", "_72475_", "_72486_", "_72508_", "_72528_",
-  "_72541_", "_72551_", "_72575_", "_72603_", "_72625_", "_72629_", "_72634_", "_72666_",
-  "_72685_", "_72686_", "_72699_", "_72709_", "_72777_", "_72785_", "_72797_", "_72850_",
-  "_72852_", "_72955_", "_72978_", "_73095_", "_73109_", "_73215_", "_73216_", "_73240_",
-  "_73258_", "_73267_", "_73275_", "_73303_", "_73305_", "_73326_", "_73468_", "_73472_",
-  "_73473_", "_73478_", "_73484_", "_73529_", "_73533_", "_73650_", "_73703_", "_73705_",
-  "_73831_", "_73989_", "_74005_", "_74061_", "_74108_", "_74110_", "_74157_", "_74159_",
-  "_74174_", "_74191_", "_74208_", "_74239_", "_74247_", "_74254_", "_74277_", "_74293_",
-  "_74335_", "_74382_", "_74386_", "_74494_", "_74496_", "_74534_", "_74542_", "_74548_",
-  "_74564_", "_74567_", "_74594_", "_74655_", "_74683_", "_74719_", "_74721_", "_74731_",
-  "_74815_", "_74932_", "_75028_", "_75038_", "_75049_", "_75069_", "_75090_", "_75101_",
-  "_75119_", "_75124_", "_75146_", "_75168_", "_75186_", "_75209_", "_75246_", "_75254_",
-  "_75278_", "_75411_", "_75433_", "_75443_", "_75454_", "_75485_", "_75584_", "_75628_",
-  "_75666_", "_75672_", "_75862_", "_75883_", "_75924_", "_75950_", "_75951_", "_76014_",
-  "_76016_", "_76180_", "_76265_", "_76283_", "_76335_", "_76336_", "_76337_", "_76381_",
-  "_76382_", "_76388_", "_76417_", "_76445_", "_76447_", "_76449_", "_76451_", "_76473_",
-  "_76479_", "_76483_", "_76495_", "_76512_", "_76525_", "_76529_", "_76621_", "_76704_",
-  "_76721_", "_76748_", "_76753_", "_76762_", "_76796_", "_76799_", "_76801_", "_76808_",
-  "_76860_", "_76869_", "_76879_", "_77126_", "_77301_", "_77306_", "_77326_", "_77425_",
-  "_77430_", "_77431_", "_77453_", "_77460_", "_77461_", "_77463_", "_77506_", "_77525_",
-  "_77538_", "_77552_", "_77581_", "_77607_", "_77692_", "_77733_", "_77764_", "_77779_",
-  "_77784_", "_77810_", "_77880_", "_77899_", "_77923_", "_77950_", "_77951_", "_78052_",
-  "_78113_", "_78130_", "_78152_", "_78172_", "_78239_", "fanout29357", "place25586", "place26075",
-  "place28126", "u_in_port.input_word\\[24\\]$_DFF_P_", "u_in_port.input_word\\[29\\]$_DFF_P_", "u_in_port.slot_row\\[4\\]$_DFFE_PN0P_",
+  "_40621_", "_40647_", "_40678_", "_40810_", "_40871_", "_41051_", "_41060_", "_41079_",
+  "_41159_", "_41189_", "_41320_", "_41373_", "_41448_", "_41454_", "_41457_", "_41461_",
+  "_41472_", "_41474_", "_41475_", "_41512_", "_41571_", "_41738_", "_41805_", "_41848_",
+  "_41880_", "_42266_", "_42526_", "_42527_", "_42532_", "_42562_", "_42578_", "_42644_",
+  "_42682_", "_42742_", "_42743_", "_43119_", "_43338_", "_43340_", "_43341_", "_43466_",
+  "_43548_", "_43566_", "_43567_", "_43590_", "_43604_", "_43610_", "_43668_", "_43682_",
+  "_43696_", "_43702_", "_43712_", "_43852_", "_44341_", "_44385_", "_44396_", "_44407_",
+  "_44420_", "_44422_", "_44479_", "_44722_", "_44952_", "_45011_", "_45025_", "_45082_",
+  "_45237_", "_45239_", "_45406_", "_45413_", "_45534_", "_45561_", "_45891_", "_45901_",
+  "_45970_", "_45987_", "_45992_", "_45994_", "_45999_", "_46000_", "_46005_", "_46012_",
+  "_46036_", "_46223_", "_46249_", "_46474_", "_46584_", "_46619_", "_46701_", "_46723_",
+  "_46998_", "_46999_", "_47131_", "_47140_", "_47146_", "_47178_", "_47205_", "_47229_",
+  "_47347_", "_47465_", "_47514_", "_47531_", "_47645_", "_47647_", "_47658_", "_47677_",
+  "_47833_", "_47840_", "_47986_", "_48280_", "_48291_", "_48528_", "_48718_", "_48854_",
+  "_48859_", "_48864_", "_48881_", "_49190_", "_49200_", "_49240_", "_49333_", "_49364_",
+  "_49451_", "_49537_", "_49638_", "_49802_", "_49812_", "_49946_", "_50244_", "_50323_",
+  "_50346_", "_50429_", "_50456_", "_50474_", "_50518_", "_50638_", "_50751_", "_50822_",
+  "_50873_", "_50942_", "_50989_", "_51000_", "_51001_", "_51054_", "_51145_", "_51212_",
+  "_51279_", "_51288_", "_51348_", "_51410_", "_51417_", "_51420_", "_51557_", "_51576_",
+  "_51587_", "_51677_", "_51728_", "_51749_", "_51883_", "_51886_", "_51897_", "_51900_",
+  "_51914_", "_52073_", "_52223_", "_52227_", "_52300_", "_52301_", "_52312_", "_52596_",
+  "_52657_", "_52667_", "_52783_", "_52784_", "_52798_", "_52799_", "_52802_", "_52804_",
+  "_52817_", "_52899_", "_52920_", "_52926_", "_52931_", "_53014_", "_53015_", "_53066_",
+  "_53218_", "_53379_", "_53594_", "_53596_", "_53603_", "_53666_", "_53733_", "_53742_",
+  "_53914_", "_53963_", "_53972_", "_53979_", "_54010_", "_54034_", "_54075_", "_54198_",
+  "_54208_", "_54211_", "_54234_", "_54248_", "_54251_", "_54283_", "_54292_", "_54335_",
+  "_54344_", "_54371_", "_54385_", "_54420_", "_54469_", "_54570_", "_54614_", "_54617_",
+  "_54624_", "_54697_", "_54708_", "_54778_", "_54830_", "_54837_", "_54877_", "_54886_",
+  "_54891_", "_54904_", "_54909_", "_54943_", "_54953_", "_54960_", "_54964_", "_54974_",
+  "_55034_", "_55038_", "_55042_", "_55108_", "_55253_", "_55352_", "_55370_", "_55391_",
+  "_55399_", "_55408_", "_55422_", "_55430_", "_55461_", "_55470_", "_55484_", "_55492_",
+  "_55515_", "_55523_", "_55532_", "_55546_", "_55554_", "_55594_", "_55616_", "_55625_",
+  "_55639_", "_55647_", "_55678_", "_55701_", "_55709_", "_55718_", "_55771_", "_55780_",
+  "_56011_", "_56202_", "_56213_", "_56252_", "_56254_", "_56359_", "_56423_", "_56427_",
+  "_56438_", "_56520_", "_56575_", "_56681_", "_56704_", "_56709_", "_56725_", "_56744_",
+  "_56861_", "_56887_", "_56895_", "_56919_", "_56983_", "_56985_", "_56991_", "_56996_",
+  "_58481_", "_58487_", "_58493_", "_58514_", "_58647_", "_58648_", "_58679_", "_58778_",
+  "_58805_", "_58831_", "_58866_", "_58874_", "_58878_", "_58882_", "_58886_", "_58890_",
+  "_58902_", "_58906_", "_58910_", "_58914_", "_58918_", "_58926_", "_58930_", "_58934_",
+  "_58942_", "_58946_", "_58950_", "_58954_", "_58958_", "_58962_", "_58966_", "_58970_",
+  "_58982_", "_58986_", "_58990_", "_58998_", "_59002_", "_59006_", "_59014_", "_59022_",
+  "_59034_", "_59038_", "_59042_", "_59046_", "_59054_", "_59058_", "_59062_", "_59078_",
+  "_59082_", "_59086_", "_59090_", "_59102_", "_59106_", "_59110_", "_59114_", "_59118_",
+  "_59122_", "_59126_", "_59130_", "_59134_", "_59138_", "_59142_", "_59146_", "_59234_",
+  "_59248_", "_59267_", "_59271_", "_59359_", "_59471_", "_59506_", "_59515_", "_59527_",
+  "_59533_", "_59563_", "_59577_", "_59590_", "_59615_", "_59682_", "_59689_", "_59763_",
+  "_59765_", "_59766_", "_59784_", "_59815_", "_59816_", "_59891_", "_59927_", "_59933_",
+  "_59946_", "_60000_", "_60075_", "_60133_", "_60138_", "_60163_", "_60238_", "_60241_",
+  "_60307_", "_60313_", "_60364_", "_60368_", "_60375_", "_60381_", "_60385_", "_60399_",
+  "_60400_", "_60414_", "_60417_", "_60440_", "_60441_", "_60463_", "_60495_", "_60528_",
+  "_60537_", "_60548_", "_60549_", "_60582_", "_60584_", "_60587_", "_60588_", "_60603_",
+  "_60608_", "_60662_", "_60663_", "_60686_", "_60699_", "_60706_", "_60714_", "_60716_",
+  "_60719_", "_60720_", "_60729_", "_60731_", "_60758_", "_60760_", "_60762_", "_60789_",
+  "_60791_", "_60792_", "_60796_", "_60822_", "_60844_", "_60991_", "_61139_", "_61176_",
+  "_61290_", "_61405_", "_61429_", "_61545_", "_61560_", "_61651_", "_61740_", "_61784_",
+  "_61799_", "_61808_", "_61860_", "_61874_", "_61893_", "_61895_", "_61955_", "_61973_",
+  "_61985_", "_62151_", "_62152_", "_62161_", "_62303_", "_62344_", "_62352_", "_62405_",
+  "_62447_", "_62465_", "_62490_", "_62495_", "_62526_", "_62543_", "_62565_", "_62584_",
+  "_62635_", "_62643_", "_62658_", "_62660_", "_62663_", "_62667_", "_62676_", "_62703_",
+  "_62721_", "_62731_", "_62732_", "_62886_", "_62940_", "_62950_", "_62957_", "_63017_",
+  "_63022_", "_63056_", "_63150_", "_63152_", "_63155_", "_63202_", "_63263_", "_63270_",
+  "_63274_", "_63310_", "_63316_", "_63322_", "_63328_", "_63341_", "_63400_", "_63435_",
+  "_63491_", "_63595_", "_63647_", "_63668_", "_63771_", "_63773_", "_63792_", "_63796_",
+  "_63807_", "_63901_", "_63905_", "_63934_", "_63979_", "_64025_", "_64119_", "_64220_",
+  "_64260_", "_64263_", "_64519_", "_64545_", "_64641_", "_64699_", "_64729_", "_64750_",
+  "_64757_", "_64782_", "_64893_", "_64926_", "_64938_", "_65005_", "_65010_", "_65305_",
+  "_65323_", "_65326_", "_65338_", "_65352_", "_65358_", "_65399_", "_65402_", "_65410_",
+  "_65416_", "_65418_", "_65419_", "_65463_", "_65464_", "_65465_", "_65467_", "_65542_",
+  "_65543_", "_65583_", "_65589_", "_65590_", "_65593_", "_65640_", "_65674_", "_65675_",
+  "_65684_", "_65717_", "_65720_", "_65724_", "_65780_", "_65813_", "_65828_", "_65833_",
+  "_65838_", "_65861_", "_65863_", "_65900_", "_65901_", "_65926_", "_65997_", "_66005_",
+  "_66019_", "_66044_", "_66159_", "_66167_", "_66189_", "_66394_", "_66417_", "_66448_",
+  "_66462_", "_66466_", "_66487_", "_66544_", "_66546_", "_66572_", "_66629_", "_66650_",
+  "_66710_", "_66711_", "_66713_", "_66714_", "_66726_", "_66758_", "_66760_", "_66780_",
+  "_66810_", "_66814_", "_66870_", "_66881_", "_66883_", "_66921_", "_66934_", "_66939_",
+  "_66947_", "_66948_", "_67033_", "_67036_", "_67090_", "_67092_", "_67093_", "_67117_",
+  "_67122_", "_67128_", "_67136_", "_67144_", "_67152_", "_67159_", "_67235_", "_67244_",
+  "_67258_", "_67321_", "_67351_", "_67401_", "_67408_", "_67516_", "_67517_", "_67535_",
+  "_67565_", "_67575_", "_67579_", "_67587_", "_67623_", "_67634_", "_67644_", "_67788_",
+  "_67852_", "_67908_", "_67948_", "_68002_", "_68122_", "_68124_", "_68129_", "_68176_",
+  "_68225_", "_68239_", "_68319_", "_68330_", "_68332_", "_68345_", "_68371_", "_68406_",
+  "_68410_", "_68466_", "_68527_", "_68635_", "_68681_", "_68748_", "_68785_", "_68786_",
+  "_68819_", "_68827_", "_68828_", "_68830_", "_68832_", "_68834_", "_68835_", "_68837_",
+  "_68842_", "_68847_", "_68858_", "_68889_", "_68891_", "_68897_", "_68987_", "_69050_",
+  "_69066_", "_69162_", "_69272_", "_69350_", "_69371_", "_69373_", "_69384_", "_69571_",
+  "_69664_", "_69859_", "_69887_", "_69991_", "_70021_", "_70078_", "_70173_", "_70673_",
+  "_70675_", "_70676_", "_70683_", "_70720_", "_70740_", "_70783_", "_70811_", "_70924_",
+  "_71081_", "_71177_", "_71186_", "_71223_", "_71225_", "_71368_", "_71369_", "_71430_",
+  "_71488_", "_71489_", "_71722_", "_71945_", "_71976_", "_72005_", "_72010_", "_72076_",
+  "_72152_", "_72283_", "_72287_", "_72292_", "_72296_", "_72310_", "_72327_", "_72331_",
+  "_72338_", "_72361_", "_72379_", "_72410_", "_72440_", "_72458_", "_72464_", "_72475_",
+  "_72498_", "_72510_", "_72514_", "_72520_", "_72581_", "_72612_", "_72613_", "_72614_",
+  "_72645_", "_72675_", "_72683_", "_72688_", "_72695_", "_72697_", "_72704_", "_72805_",
+  "_72812_", "_72814_", "_72830_", "_72838_", "_72865_", "_72885_", "_72894_", "_72960_",
+  "_72966_", "_72972_", "_73203_", "_73244_", "_73340_", "_73365_", "_73369_", "_73413_",
+  "_73442_", "_73446_", "_73748_", "_73757_", "_73772_", "_73864_", "_73870_", "_73898_",
+  "_73900_", "_73979_", "_73982_", "_74128_", "_74331_", "_74363_", "_74499_", "_74515_",
+  "_74562_", "_74601_", "_74694_", "_74724_", "_74837_", "_74855_", "_74862_", "_74866_",
+  "_74892_", "_74983_", "_75002_", "_75054_", "_75108_", "_75122_", "_75140_", "_75184_",
+  "_75208_", "_75209_", "_75217_", "_75218_", "_75247_", "_75276_", "_75383_", "_75464_",
+  "_75548_", "_75634_", "_75660_", "_75688_", "_75712_", "_75744_", "_75907_", "_75928_",
+  "_75936_", "_75944_", "_75952_", "_75967_", "_76018_", "_76023_", "_76086_", "_76107_",
+  "_76128_", "_76143_", "_76187_", "_76321_", "_76419_", "_76444_", "_76451_", "_76506_",
+  "_76512_", "_76517_", "_76597_", "_76715_", "_76719_", "_76725_", "_76831_", "_76848_",
+  "_76856_", "_76884_", "_76898_", "_76933_", "_76966_", "_77004_", "_77084_", "_77097_",
+  "_77128_", "_77131_", "_77183_", "_77297_", "_77308_", "_77329_", "_77336_", "_77375_",
+  "_77391_", "_77393_", "_77479_", "_77512_", "_77519_", "_77531_", "_77538_", "_77600_",
+  "_77622_", "_77624_", "_77796_", "_77797_", "_77819_", "_78026_", "_78038_", "_78052_",
+  "_78075_", "_78285_", "_78367_", "_78385_", "_78440_", "_78480_", "_78502_", "_78503_",
+  "_78527_", "_78529_", "_78598_", "_78606_", "_78668_", "_78822_", "_78852_", "_78864_",
+  "_78879_", "_78889_", "_78938_", "_78949_", "_78972_", "_78996_", "_79103_", "_79156_",
+  "_79161_", "_79162_", "_79197_", "_79206_", "_79212_", "_79256_", "_79257_", "_79258_",
+  "_79308_", "_79310_", "_79317_", "_79342_", "_79358_", "_79373_", "_79427_", "_79563_",
+  "_79575_", "_79585_", "_79588_", "_79591_", "_79592_", "_79615_", "_79621_", "_79623_",
+  "_79651_", "_79652_", "_79654_", "_79698_", "_79739_", "_79838_", "_79872_", "_79896_",
+  "_80034_", "_80289_", "_80292_", "_80373_", "_80511_", "_80571_", "_80585_", "_80588_",
+  "_80597_", "_80602_", "_80615_", "_80629_", "_80694_", "_80705_", "_80719_", "_80861_",
+  "_80953_", "_80962_", "place24822", "place27263", "place27555", "place28051", "place29220", "u_in_port.input_word\\[45\\]$_DFF_P_",
+  "u_in_port.input_word\\[47\\]$_DFF_P_",
 ]
 
 [[mode]]
