@@ -481,6 +481,76 @@ purpose.
      - 0
      - 1,108,996
      - 62,707
+   * - trial-j-wide: the set carried in the input queue's words (stopped in the clock tree stage)
+     - 1ca56e6
+     - synthesis and floorplan: 51,077 logic cells, starting utilization 54.4% (outside 52 to 54%)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - trial-j: whole sign-off run from a clean clone, release kit (SIGNOFF FAIL: slack; kit-update half stopped)
+     - e431263
+     - routed, ECO, extracted
+     - -0.296
+     - -0.296 (flow)
+     - +0.031
+     - 0
+     - 0
+     - 1,126,004
+     - 65,178
+   * - eco-j: timing ECO with the trees balanced on the extracted wires, on trial-j's routed database, 6 threads, work folder
+     - 5cb692c (its ECO stage)
+     - routed, ECO, extracted (flow)
+     - +0.037
+     - 0
+     - +0.080
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - trial-k: SRAMs clocked two levels early, ECO balance, ECO setup margin 0.05 ns, clone
+     - 5cb692c
+     - routed, ECO, extracted (flow)
+     - +0.132
+     - 0
+     - +0.101
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - eco40: trial-k's routed database, ECO setup margin 0.40 ns, work folder (stopped after the ECO)
+     - 92ab815 with the margin changed
+     - routed, ECO, extracted (flow)
+     - +0.329
+     - 0
+     - +0.101
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - release-j, release 1.3: trial-k's flow with the timing ECO and finish run again at 92ab815, release kit (SIGNOFF PASS; ``--release`` PASS at c9cf53d)
+     - 92ab815 (stages up to routing from 5cb692c, same inputs)
+     - routed, ECO, extracted
+     - +0.315
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 1,125,768
+     - 65,179
+   * - release-j-eco, release 1.3: kit-update ECO, updated kit (SIGNOFF PASS; ``--release`` PASS at c9cf53d)
+     - 92ab815
+     - kit-update ECO, extracted with the raised rules
+     - +0.167
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 1,133,418
+     - 65,204
 
 Records
 -------
@@ -520,3 +590,8 @@ Records
 * `2026-12-27-release-h.rst <2026-12-27-release-h.rst>`_: the fast corner's
   wire capacitance and the hold margins, the state SRAMs' clocks, the ECO's
   limit check and port budgets, and runs release-h and release-i.
+* `2026-12-28-release-j.rst <2026-12-28-release-j.rst>`_: release 1.3, the
+  frame's settings from its first transfer and the RTL form chosen for
+  area, the clock trees balanced again on the extracted wires and the SRAMs
+  clocked early, and runs trial-j, trial-k and release-j with both
+  sign-offs.

@@ -11,49 +11,52 @@ continuously (`CONTROL.SEAM_RIGHT`). The block is implemented on IHP SG13G2 at
 that bans three cells and raises wire capacitance by 12%, as an ECO on the
 routed database.
 
-![Layout after the kit-update ECO, run release-i](runs/2026-12-27-release-i-eco-finish.png)
+![Layout after the kit-update ECO, run release-j](runs/2026-12-28-release-j-eco-finish.png)
 
 ## Status
 
-**Release 1.2 is commit 54d3fa0**: the files that its whole sign-off run
-generated, on commit 07bf593. Its RTL is that of release 1.2's first build
-(52d0705): a horizontal band run that starts at no contour ramps from the
-vertical offset, so the offset no longer steps where such a run's end
-comes into view (design review V1 and V2; plan, Blend, invariants and
-output). `make signoff THREADS=12` ran from a clean clone of 07bf593 with an
-empty build folder (run release-i, record `runs/2026-12-27-release-h.rst`):
-the release kit's sign-off ended `SIGNOFF PASS` with 29 checks passed, and
-the kit update's `SIGNOFF PASS` with 31. The project's own checks passed on
-both databases, and `signoff/pending` is empty. At 54d3fa0, with a clean checkout, `make release` ended `SIGNOFF PASS` on the release kit (30 passed, the record check included) and on the updated kit (32 passed).
+**Release 1.3 is commit c9cf53d**: the files that its sign-off run
+generated, on commit 92ab815 (run release-j, record
+`runs/2026-12-28-release-j.rst`). The release kit's sign-off ended
+`SIGNOFF PASS` with 29 checks passed, and the kit update's `SIGNOFF PASS`
+with 31. The project's own checks passed on both databases, the clock
+report and the scan enable timing included, and `signoff/pending` is
+empty. At c9cf53d, with a clean checkout, `make release` ended `SIGNOFF PASS` on the release kit (30 passed, the record check included) and on the updated kit (32 passed).
 
-Against the first build, the flow changed and the RTL did not (synthesis
-and placement give the same netlist and placed DEF byte for byte):
+Run release-j is not one clean `make signoff` of a single commit. Its flow
+stages ran in a clone of commit 5cb692c (run trial-k); the clone was then
+brought to 92ab815, whose stage inputs differ from 5cb692c's only in the
+timing ECO's setup margin, so `make finish` ran the timing ECO and the
+finish stage again (the stage checksums decided this), and both sign-off
+halves ran as `make signoff` runs them after the flow.
 
-* The flow's extraction scaled the fast corner's wire capacitance to 0.79
-  of the nominal instead of 0.88, so the flow read hold at the fast corner
-  up to 0.034 ns better than sign-off. Each corner's factor now applies as
-  it stands, and the ECO stages repair hold to 0.14 ns (timing ECO) and
-  0.12 ns (kit-update ECO). Hold at the fast corner is +0.130 and +0.122 ns
-  (first build: +0.041 and +0.016; release 1.1: +0.089 and +0.079).
-* A far SRAM hangs one clock tree level higher for each repeater on its
-  clock wire. The state SRAMs' clocks arrived up to 0.43 ns after their
-  capture flops and now arrive within 0.09 ns before to 0.13 ns after, and
-  setup at the slow corner is +0.389 and +0.239 ns (first build: +0.047 and
-  +0.044; release 1.1: +0.269 and +0.204), against a kit update loss of
-  0.262 ns on the worst path before the ECO (`make kit_margin`).
-* The ECO stages' check that every net stays 5% inside its slew and
-  capacitance limits judges the limits that sign-off judges, not the flow's
-  own 0.8 ns slew limit, which stopped a first start of run release-h.
-* The ECO stages read the SDC again once their extracted parasitics are
-  in, so that the port budgets count from the register that sign-off
-  chooses. Run release-h (cad0958), which lacked this, signed off the
-  release kit but failed the updated kit's setup by 0.048 ns on
-  `out_ready`, where its ECO had read +0.15 ns.
+Against release 1.2:
+
+* A frame takes the settings that its first transfer carries. Each accepted
+  transfer carries the set that the core held when it was accepted, through
+  the input register and the skid, so a set received while a frame's first
+  transfer waits (a stall at the frame start, the flush behind a short
+  vertical blanking, the drain after an early start of frame) applies to
+  the next frame only, as the interface notes (Settings handover) state.
+  The bench's `handover` test plays the three cases, which release 1.2
+  fails.
+* The timing ECO balances the clock trees again on its extracted wires
+  (routed, the channel A trees arrived 0.5 ns before the others, which the
+  tree stage's global routes had not shown), each SRAM clocks two tree
+  levels ahead of its capture flops, and the timing ECO repairs setup to
+  0.30 ns.
+* The placement checks count one unconstrained endpoint (OpenROAD's
+  singular message was read as none), and `make ci` checks that count on a
+  two-flop design.
+* `make signoff` runs the clock report and the scan enable timing on the
+  kit-update ECO database too, with the updated kit's Liberty and that
+  database's parasitics, and both read their SDC after the parasitics.
 
 The repository carries no tags; a release is named by its commit.
 
 | release | commit | run and record | sign-off |
 |---|---|---|---|
+| 1.3 | c9cf53d | release-j, `runs/2026-12-28-release-j.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32) |
 | 1.2 | 54d3fa0 | release-i, `runs/2026-12-27-release-h.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32) |
 | 1.2, first build (superseded) | 52d0705 | release-g, `runs/2026-12-27-release-g.rst` | release kit PASS (29), updated kit PASS (31, run again after a fix to a generator); `make release` PASS (30, 32); hold at the fast corner +0.041 / +0.016 ns |
 | 1.1 | 4a4f840 | release-f, `runs/2026-12-27-release-f.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32) |
@@ -62,48 +65,62 @@ The repository carries no tags; a release is named by its commit.
 ## Targets and results
 
 The block is one level, so its own timing is its flat timing. Figures are
-from sign-off's reports of run release-i: the release kit's sign-off, and
+from sign-off's reports of run release-j: the release kit's sign-off, and
 the kit-update ECO's sign-off of the same database on the updated kit.
-Slack is in ns; the record gives release 1.1's and the first build's
-figures beside them.
+Slack is in ns; the record gives release 1.2's figures beside them.
 
 | target | limit | release kit | updated kit (ECO) |
 |---|---|---|---|
-| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.389 ns setup | +0.239 ns setup |
-| hold, every corner and mode | 0.05 ns uncertainty | +0.130 ns (fast corner) | +0.122 ns (fast corner) |
-| port registers near the mean clock arrival | 0.5 ns | 0.273 ns | 0.327 ns |
-| clock slew | 150 ps at typical | 41 ps | 46 ps |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits, fanout 8; every net 5% inside (the ECO stages' check) | met; worst slew 0.5196 ns of 0.5952 on an SRAM address pin (12.7% inside), worst SRAM output load 46.3 fF of 64 | met; worst slew 0.5320 ns of 0.5952 on an SRAM address pin (10.6% inside), worst SRAM output load 51.6 fF of 64 |
-| netlist against RTL (`rtl`) | every register and output matched | 7,733 registers, all 110 outputs and 3,120 SRAM inputs matched | all matched |
+| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.315 ns setup | +0.167 ns setup |
+| hold, every corner and mode | 0.05 ns uncertainty | +0.101 ns (fast corner) | +0.122 ns (fast corner) |
+| port registers near the mean clock arrival | 0.5 ns | 0.115 ns | 0.120 ns |
+| clock slew | 150 ps at typical | 40 ps | 42 ps |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits, fanout 8; every net 5% inside (the ECO stages' check) | met; worst slew 0.5231 ns of 0.5952 on an SRAM address pin (12.1% inside), worst SRAM output load 43.1 fF of 64 | met; worst slew 0.5059 ns of 0.5952 on an SRAM address pin (15.0% inside), worst SRAM output load 47.9 fF of 64 |
+| netlist against RTL (`rtl`) | every register and output matched | 7,787 registers, all 110 outputs and 3,120 SRAM inputs matched | all matched |
 | throughput | at least 236 Mpixel/s | 236.13 Mpixel/s (bench `workload`) | same RTL |
 | latency | at most 4 lines + 40 clocks, fixed | 4 lines + 40 clocks, spread 0 | same RTL |
-| size | about 30,000 cells (locked limit 60,000); planned about 47,000 logic cells with the seam rule and the late start (design plan) | 47,049 logic cells synthesized, 62,696 placed | 62,707 placed |
-| outline | 3:2, 53% starting utilization within one point (die 4,495,000 to 4,667,000 um2) | 2,619.84 x 1,746.36 um (4,575,184 um2), as release 1.1; starting 53.5%, placed 55.2%, final 58.3% | unchanged (frozen check) |
+| size | about 30,000 cells (locked limit 60,000); planned about 47,000 logic cells with the seam rule and the late start (design plan) | 48,448 logic cells synthesized, 65,179 placed | 65,204 placed |
+| outline | 3:2, 53% starting utilization within one point (die 4,495,000 to 4,667,000 um2) | 2,619.84 x 1,746.36 um (4,575,184 um2), as release 1.1; starting 53.8%, placed 55.7%, final 58.8% | unchanged (frozen check) |
 | layers | signals Metal2 to Metal5, supplies on TopMetal1, nothing on TopMetal2 | met | met |
-| static IR drop | 3% per rail | 0.10% | 0.11% |
-| power | none set | 126.9 mW at typical on `workload` | 128.1 mW |
+| static IR drop | 3% per rail | 0.13% | 0.14% |
+| power | none set | 127.1 mW at typical on `workload` | 128.2 mW |
 | DRC and LVS | clean | 0 DRC, LVS clean | 0 DRC, LVS clean |
-| banned cells | none after the kit update | not applicable | 0 left; 1,697 instances changed (1,662 replaced, 24 sized, 9 buffers for slew, 2 antenna diodes), 1,044 start cells moved, 4,195 nets rerouted (the ECO stage's count) |
+| banned cells | none after the kit update | not applicable | 0 left; 1,610 instances changed (1,556 replaced, 29 sized, 14 buffers for slew, 1 for hold, 10 antenna diodes), 945 start cells moved, 3,981 nets rerouted (the ECO stage's count) |
 | sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
 The starting utilization is the floorplan stage's (cells, scan growth, ties
 and macros over the core), placed is after placement, and final is
 sign-off's after the tree, repair and routing. By the project's clock report
-on the release kit's final database, skew on `clk` is 0.633, 0.528 and
-0.424 ns at the slow, typical and fast corners (release 1.1: 0.599, 0.373
-and 0.258, whose fast figure was read on 0.79 of the nominal wire
-capacitance), with mean arrivals of 3.53, 2.25 and 1.55 ns; the flow added
-1,643 hold buffers (822 in release 1.1). The 12% of the kit update costs
-0.262 ns of setup at the slow corner on the worst path before the ECO
-(`make kit_margin`), leaving +0.127 ns.
+on the release kit's final database, skew on `clk` is 1.020, 0.677 and
+0.480 ns at the slow, typical and fast corners (release 1.2: 0.633, 0.528
+and 0.424), with mean arrivals of 3.41, 2.17 and 1.49 ns; the flow added
+1,667 hold buffers (release 1.2: 1,643). The 12% of the kit update costs
+0.349 ns of setup at the slow corner on the worst path before the ECO
+(`make kit_margin`: `u_in_port.line_timer[0]` to `u_cfg_cdc.report[0]`),
+leaving -0.034 ns, which the kit-update ECO's sizing repairs.
 
 Open points:
 
-* Skew on `clk` is 0.63 ns at the slow corner (0.73 ns on the updated
-  kit) against the aim of 0.4 ns (release 1.1: 0.60 ns), and the flow adds
-  1,643 hold buffers (release 1.1: 822). One line buffer 2 capture flop
-  arrives 0.27 ns after its SRAM. The registers on port paths sit 0.273 ns
-  (0.327 ns) from the mean, inside sign-off's 0.5 ns.
+* Skew on `clk` is 1.02 ns at the slow corner (1.07 ns on the updated
+  kit) against the aim of 0.4 ns (release 1.2: 0.63 ns), and the flow adds
+  1,667 hold buffers (release 1.2: 1,643). The trees' means lie within
+  0.12 ns of each other on the extracted wires once the timing ECO has
+  balanced them; the spread is inside the trees, whose latest registers
+  arrive 0.89 ns after the mean. The tree stage balances the trees on
+  global routes that put the channel A trees about 0.5 ns later than the
+  routed wires do, and why that estimate is off was not found. The
+  registers on port paths sit 0.115 ns (0.120 ns) from the mean, inside
+  sign-off's 0.5 ns.
+* The release kit's setup margin (+0.315 ns) does not cover the kit
+  update's loss on every path. The path from `u_in_port.line_timer[0]` to
+  `u_cfg_cdc.report[0]` runs through long wires (two nets of about 215 fF
+  at the slow corner) and loses 0.349 ns to the raised capacitance, so it reads -0.034 ns on the updated kit before
+  the ECO (`make kit_margin`), which the kit-update ECO's sizing mends.
+  A timing ECO at a setup margin of 0.40 ns on the same routed database
+  (run eco40) took these paths above +0.40 ns, which would leave about
+  +0.05 ns after the loss, while its worst path, an SRAM read path, stayed
+  at +0.329 ns; it ran after run release-j had started and is not in this
+  release.
 * The vertical counterpart of the late start is not built. Where a vertical
   run that did not start at a contour becomes a band run four rows before
   its end, the offset steps between two rows by about half of `|Oh - Ov|`
@@ -111,12 +128,14 @@ Open points:
   `model/test_blend.py`). Where the vertical flag or offset differs between
   neighbouring columns inside a late part, the step is up to about `|Ov|`,
   as before the end came into view (design review L2, L3).
-* The starting utilization of 53.5% holds for this RTL's mapping only.
+* The starting utilization of 53.8% holds for this RTL's mapping only.
   Forms of the late start that differ in a few gates mapped to between
   44,441 and 57,786 logic cells in this flow's synthesis of the flattened
-  design, while the filter synthesized alone grew by about 500 cells (record
-  `runs/2026-12-27-release-g.rst`). A later RTL change can move the start
-  out of its window by mapping alone.
+  design (record `runs/2026-12-27-release-g.rst`), and the first form of
+  release 1.3's input port change, 54 registers more than release 1.2,
+  mapped to 51,077 cells and 54.4% where the committed form maps to 48,448
+  and 53.8% (record `runs/2026-12-28-release-j.rst`). A later RTL change
+  can move the start out of its window by mapping alone.
 * Both ECO stages repair nets within 10% of a slew or capacitance limit in
   one round (against the flow's own 0.8 ns slew limit as well) and stop if
   any is within 5% of the limits that sign-off judges once routed. Rerouting moved
@@ -130,7 +149,7 @@ Open points:
   DEF, without which the kit-update ECO's routing stalled.
 * The flow times the slow and fast corners, so the typical corner was not
   timed on the updated kit before the ECO's repair; sign-off reads
-  +1.640 ns setup and +0.216 ns hold there after it.
+  +1.230 ns setup and +0.210 ns hold there after it.
 * Three mutants survive the bench (`u_vrun.valid_0` stuck at 1, no reset on
   `u_in_port.slot_row`, `alive_count[3]` inverted). Each changes no output
   that a test could see: the first only repeats or overwrites state-RAM words
@@ -140,9 +159,20 @@ Open points:
   three seam-path mutants that only the seam bench killed in release 1.1
   (30 of 30, limit 85%).
 * `scan_en` is held by case analysis in both sign-off modes, so sign-off does
-  not time its tree. `scripts/scan_enable_timing.tcl` stands in (it passed
-  on run release-i's release kit database). It reads its SDC before its
-  parasitics, as the ECO stages did before 07bf593.
+  not time its tree. `scripts/scan_enable_timing.tcl` stands in, on both
+  databases. In run release-j it read setup +16.813 and +20.859 ns and hold
+  +1.016 and +0.300 ns at the slow and fast corners on the release kit's
+  database, and setup +16.619 and +20.798 ns and hold +1.056 and +0.309 ns on the kit-update ECO database.
+* The bench's `handover` test plays each of its three cases at one timing
+  and does not sweep the distance between a commit and a frame's first
+  transfer. Its input monitor keeps a four-row frame as complete when the
+  frame that opens behind it has `HEIGHT` 4; a frame cut at exactly four
+  rows in front of such a frame would be matched to the wrong input frame
+  in the edge and bypass checks (the comparison with the model is not
+  affected).
+* The bad input of the placement checks' endpoint count covers the
+  singular message; the plural form is read by the same expression but is
+  not exercised by a test.
 * Sign-off did not check metal density, and the GDS has no metal fill (see
   the integration notes).
 
@@ -151,16 +181,16 @@ Open points:
 `make handoff` writes the views of the kit-update ECO database into
 `build/handoff/`, and `handoff/` holds the committed text views, which the
 ECO's sign-off compares with a fresh build (`rebuilt`). The large views of
-run release-i, whose ECO database is signed off (`make handoff_sums`):
+run release-j, whose ECO database is signed off (`make handoff_sums`):
 
 | file | bytes | SHA-256 |
 |---|---|---|
-| `diver_dbn.gds` | 80,343,306 | `d50e5f100cfdd5401c26f8a4aa2ddc812950062949267e1f8a36a30a08545234` |
-| `diver_dbn.v` | 13,713,951 | `ea4f7ac9ac517978ae1b7ca32a33e154be9a832506204b8d10743e8f54efdcf5` |
-| `diver_dbn_pg.v` | 19,284,017 | `2f84abafda29ff3bd77cc6a8fe6de34056ac1bd0bd46475d31741bd8761a1cd5` |
-| `diver_dbn_slow_1p08V_125C.spef` | 67,842,684 | `9ac64b72178ca9225563184f5b6884763e1dd89c68da54b906b620208a99e321` |
-| `diver_dbn_typ_1p20V_25C.spef` | 67,865,585 | `bd4057f8be762d4a5a41d1551f29995e9c0dcc00d1d5964248494098ab0be713` |
-| `diver_dbn_fast_1p32V_m40C.spef` | 67,880,078 | `28a698e4fc4deb5f2aa6129341c99774dd778068b46879756b835692e9497b18` |
+| `diver_dbn.gds` | 82,558,010 | `d730d80bb003b7d380a618386003a3d25bdda593b925dda9ac41617c567d59c9` |
+| `diver_dbn.v` | 13,939,919 | `c6e7b9d00019b10d5056394f8e335378e5dc991d7ac84dea8dc27f103be9f365` |
+| `diver_dbn_pg.v` | 19,565,671 | `71f1d6ec6587861a4a4c19e7d1a3828a44efcc2631ccc0764e31752201460231` |
+| `diver_dbn_slow_1p08V_125C.spef` | 69,977,660 | `006e3acef0871275913d82bc0dfc488ba207b846a19b68e756181e76c18a8640` |
+| `diver_dbn_typ_1p20V_25C.spef` | 70,002,969 | `4a555825e7aa6fbb9731347bcd1423b6bcaf367ad24ab5d19f21ed221b6f39e3` |
+| `diver_dbn_fast_1p32V_m40C.spef` | 70,017,648 | `2edd57713dc49c63a17f494eebeb7c06ca792d1f58d0565877a269b86ec339ff` |
 
 The hand-off LEF keeps release 1.1's outline, its 245 pins and their shapes
 exactly; only its obstructions (the routed wires inside the block) differ.
@@ -198,9 +228,9 @@ Icarus Verilog, KLayout, Python 3 with pytest, the IHP SG13G2 PDK in
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, run by `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check, which must also reject a broken floorplan |
+| `make ci` | the landing checks, run by `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, which must also reject a broken floorplan, and the placement checks' count of unconstrained endpoints, which must read 1 on a two-flop design with one unconstrained input |
 | `make place`, `make route`, `make eco`, `make finish` | the flow up to a stage; each stage saves its database under `build/diver_dbn/` and reruns when the content of its inputs changes |
-| `make signoff` | the flow to GDS from a clean build folder, then the release kit's sign-off and own checks beside the kit update, its ECO, the hand-off views and the ECO's sign-off; both record their figures in `runs/signoff.csv` |
+| `make signoff` | the flow to GDS from a clean build folder, then the release kit's sign-off and own checks beside the kit update, its ECO, the hand-off views, the ECO's sign-off and the own checks on the ECO database; both sign-offs record their figures in `runs/signoff.csv` |
 | `make release` | `signoff run --release` on both configurations |
 | `make kit_update`, `make kit_margin`, `make kit_eco`, `make instance_report` | the updated kit under `build/kit_update/`, the routed database timed with the raised capacitance, the ECO under `build/diver_dbn_eco/`, and the count of what it changed |
 | `make handoff`, `make handoff_commit`, `make handoff_sums` | the hand-off views of the ECO database under `build/handoff/`, their text views copied into `handoff/`, and the size and SHA-256 of the large views |
