@@ -281,14 +281,19 @@ kit_update:
 kit_margin:
 	@test -f $(KIT_RULES) || { echo "kit_margin: run make kit_update first"; exit 1; }
 	@mkdir -p $(BUILD_ECO)/logs
+	failed=; \
 	for mode in $(ECO_MODES); do \
 	  for rules in installed:$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules raised:$(KIT_RULES); do \
+	    label=$${rules%%:*}; \
 	    BUILD=$(BUILD_ECO) SDC=constraints/$(DESIGN)_$$mode.sdc ODB=$(BUILD)/7_finish.odb MODE=$$mode \
-	      LABEL=$${rules%%:*} RULES=$${rules#*:} COMPARE="installed raised" TABLE=$(BUILD_ECO)/kit_margin.txt \
-	      $(KIT_TIMING) > $(BUILD_ECO)/logs/kit_margin_$${mode}_$${rules%%:*}.log; \
+	      LABEL=$$label RULES=$${rules#*:} COMPARE="installed raised" TABLE=$(BUILD_ECO)/kit_margin.txt \
+	      REQUIRE_MET=$$([ $$label = raised ] && echo 1 || echo 0) \
+	      $(KIT_TIMING) > $(BUILD_ECO)/logs/kit_margin_$${mode}_$$label.log || failed="$$failed $$mode/$$label"; \
 	  done; \
-	done
-	cat $(BUILD_ECO)/kit_margin.txt
+	done; \
+	cat $(BUILD_ECO)/kit_margin.txt; \
+	if [ -n "$$failed" ]; then grep -h "kit margin not met\|^Error" $(BUILD_ECO)/logs/kit_margin_*.log; \
+	  echo "kit_margin failed:$$failed"; exit 1; fi
 
 # Timing on the updated kit before any repair, the ECO, and timing after it
 kit_eco:

@@ -51,6 +51,7 @@ read_corner_spefs $spef_base
 set_propagated_clock [all_clocks]
 
 step "timing"
+set failing_checks {}
 set out [open $build/kit_timing_${mode}_$label.tsv w]
 foreach corner [dict keys $capacitance_factors] {
   foreach {check kind} {setup max hold min} {
@@ -61,6 +62,9 @@ foreach corner [dict keys $capacitance_factors] {
     set failing [llength [find_timing_paths -path_delay $kind -corner $corner -slack_max 0 \
       -group_path_count 100000 -endpoint_path_count 1]]
     puts $out [join [list $mode $corner $check $label $slack $failing $from $to] "\t"]
+    if {$failing > 0} {
+      lappend failing_checks "$corner $check ($failing endpoints, worst $slack ns)"
+    }
   }
   report_checks -path_delay max -corner $corner -group_path_count 3 -format full_clock_expanded \
     > $reports/${label}_${mode}_${corner}_setup.rpt
@@ -112,3 +116,9 @@ dict for {key found} $rows {
 }
 close $out
 puts [exec cat $::env(TABLE)]
+
+# kit_margin: the release kit's margins must cover the raised capacitance
+if {[info exists ::env(REQUIRE_MET)] && $::env(REQUIRE_MET) && [llength $failing_checks]} {
+  puts "kit margin not met in $mode mode with the $label rules: [join $failing_checks {, }]"
+  exit 1
+}

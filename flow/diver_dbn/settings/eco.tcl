@@ -1,10 +1,12 @@
 # Timing ECO settings
 
 # Setup at the slow corner is repaired to this slack on the extracted wires,
-# so that the release kit's margin covers the kit update's loss (0.262 ns on
-# the worst path in release 1.2). In run trial-k a margin of 0.05 ns left an
-# SRAM read path at +0.132 ns behind a sg13g2_buf_4 of 0.43 ns.
-set eco_setup_margin 0.30
+# so that the release kit's margin covers the kit update's loss. The raised
+# wire capacitance cost the path from line_timer to the status report 0.349 ns
+# in run release-j (make kit_margin), where 0.30 ns had been repaired. In run
+# trial-k a margin of 0.05 ns left an SRAM read path at +0.132 ns behind a
+# sg13g2_buf_4 of 0.43 ns.
+set eco_setup_margin 0.40
 # Hold at the fast corner is repaired to this slack on the extracted wires;
 # the aim at sign-off is release 1.1's +0.089 ns. In a trial of this stage
 # on run release-g's routed database, a margin of 0.12 ns read +0.098 ns
