@@ -143,16 +143,19 @@ def scan_enable_case(stage):
 
 
 def unconstrained_case(stage):
-    # Two flops, the first with its D on port d, which has an input delay
-    # only in the second run.
-    counts = []
-    for delay in ("0", "1"):
+    # Three flops with their D inputs on ports d and e: one port, both and
+    # neither without an input delay, for OpenROAD's singular and plural
+    # messages and for the clean design.
+    expected = {"d": 1, "d e": 2, "": 0}
+    counts = {}
+    for free, count in expected.items():
+        name = free.replace(" ", "_") or "none"
         code, output = run(["openroad", "-exit", "-no_init", "-no_splash", str(Path(__file__).parent / "unconstrained.tcl")],
-                           WORK / f"unconstrained_{delay}.log", dict(os.environ, INPUT_DELAY=delay))
-        found = re.findall(r"^unconstrained_endpoints .*$", output, re.M)
-        counts.append(found[0] if code == 0 and len(found) == 1 else f"exit {code}, {len(found)} count lines")
-    return counts == ["unconstrained_endpoints 1", "unconstrained_endpoints 0"], \
-        f"d without input delay: {counts[0]}; with it: {counts[1]}"
+                           WORK / f"unconstrained_{name}.log", dict(os.environ, FREE=free))
+        found = re.findall(r"^unconstrained_endpoints (\d+)$", output, re.M)
+        counts[free] = int(found[0]) if code == 0 and len(found) == 1 else f"exit {code}, {len(found)} count lines"
+    detail = "; ".join(f"without input delay on {free or 'no port'}: {counts[free]}" for free in expected)
+    return counts == expected, detail
 
 
 CASES = {"scan": scan_case, "reset": reset_case, "topmetal2": topmetal2_case,

@@ -47,7 +47,7 @@ Against release 1.2:
   0.30 ns.
 * The placement checks count one unconstrained endpoint (OpenROAD's
   singular message was read as none), and `make ci` checks that count on a
-  two-flop design.
+  three-flop design, in the singular and the plural form.
 * `make signoff` runs the clock report and the scan enable timing on the
   kit-update ECO database too, with the updated kit's Liberty and that
   database's parasitics, and both read their SDC after the parasitics.
@@ -170,9 +170,6 @@ Open points:
   rows in front of such a frame would be matched to the wrong input frame
   in the edge and bypass checks (the comparison with the model is not
   affected).
-* The bad input of the placement checks' endpoint count covers the
-  singular message; the plural form is read by the same expression but is
-  not exercised by a test.
 * Sign-off did not check metal density, and the GDS has no metal fill (see
   the integration notes).
 
@@ -228,7 +225,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, the IHP SG13G2 PDK in
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, run by `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, which must also reject a broken floorplan, and the placement checks' count of unconstrained endpoints, which must read 1 on a two-flop design with one unconstrained input |
+| `make ci` | the landing checks, run by `.ci/run`: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan target check, which must also reject a broken floorplan, and the placement checks' count of unconstrained endpoints, which must read 1, 2 and 0 on a three-flop design with one, two and no inputs left without an input delay |
 | `make place`, `make route`, `make eco`, `make finish` | the flow up to a stage; each stage saves its database under `build/diver_dbn/` and reruns when the content of its inputs changes |
 | `make signoff` | the flow to GDS from a clean build folder, then the release kit's sign-off and own checks beside the kit update, its ECO, the hand-off views, the ECO's sign-off and the own checks on the ECO database; both sign-offs record their figures in `runs/signoff.csv` |
 | `make release` | `signoff run --release` on both configurations |
