@@ -849,3 +849,18 @@ fringe and area term to the layers above and below. A change of the
 dielectric moves both, and raising both keeps each wire's total at exactly
 1.12 times the kit's figure, as in the per-layer estimate that the flow uses
 before routing. Resistance, TopMetal1 and TopMetal2 are unchanged.
+
+The release kit's setup margin must cover the loss from the raised
+capacitance alone on every path, before the ECO changes any cell. The loss
+is largest on paths through long wires: the path from
+``u_in_port.line_timer[0]`` to ``u_cfg_cdc.report[0]``, with two nets of
+about 215 fF at the slow corner, loses about 0.35 ns. The timing ECO
+therefore repairs setup at the slow corner to 0.40 ns on the extracted
+wires, and ``make kit_margin`` times the signed-off database with the kit's
+rules and with the raised rules, both on the installed Liberty, and fails
+if any endpoint fails with the raised ones. The SRAM read paths cannot be
+repaired to 0.40 ns, since the SRAM's 6.99 ns from clock to output takes
+most of the period, but their wires are short. In run release-k the worst
+of them stays at +0.329 ns and loses 0.054 ns, the ``line_timer`` path
+goes from +0.513 to +0.181 ns, and the worst path with the raised rules is
+a ramp path at +0.131 ns.
