@@ -551,6 +551,36 @@ purpose.
      - 0
      - 1,133,418
      - 65,204
+   * - release-k, release 1.4: ``make signoff`` from a clean clone, release kit (SIGNOFF PASS; ``--release`` PASS at ca76cce)
+     - 600bf57
+     - routed, ECO, extracted
+     - +0.329
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 1,125,739
+     - 65,179
+   * - release-k-eco, release 1.4: kit-update ECO, updated kit (SIGNOFF PASS; ``--release`` PASS at ca76cce)
+     - 600bf57
+     - kit-update ECO, extracted with the raised rules
+     - +0.086
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 1,133,376
+     - 65,204
+   * - trial-l: release-k's placement, tree balanced on the extraction's layer resistance, clone (not signed off)
+     - 600bf57 with the tree stage changed
+     - routed, ECO, extracted (flow)
+     - +0.337
+     - 0
+     - +0.122
+     - 0
+     - not run
+     - not recorded
+     - not recorded
 
 Records
 -------
@@ -595,3 +625,8 @@ Records
   area, the clock trees balanced again on the extracted wires and the SRAMs
   clocked early, and runs trial-j, trial-k and release-j with both
   sign-offs.
+* `2026-12-28-release-k.rst <2026-12-28-release-k.rst>`_: release 1.4, the
+  setup margin that covers the kit update and ``make kit_margin``'s
+  failure rule, run release-k with both sign-offs from one clean ``make
+  signoff``, and the cause of the tree stage's misjudged channel A trees
+  with run trial-l.

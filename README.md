@@ -11,51 +11,45 @@ continuously (`CONTROL.SEAM_RIGHT`). The block is implemented on IHP SG13G2 at
 that bans three cells and raises wire capacitance by 12%, as an ECO on the
 routed database.
 
-![Layout after the kit-update ECO, run release-j](runs/2026-12-28-release-j-eco-finish.png)
+![Layout after the kit-update ECO, run release-k](runs/2026-12-28-release-k-eco-finish.png)
 
 ## Status
 
-**Release 1.3 is commit c9cf53d**: the files that its sign-off run
-generated, on commit 92ab815 (run release-j, record
-`runs/2026-12-28-release-j.rst`). The release kit's sign-off ended
-`SIGNOFF PASS` with 29 checks passed, and the kit update's `SIGNOFF PASS`
-with 31. The project's own checks passed on both databases, the clock
-report and the scan enable timing included, and `signoff/pending` is
-empty. At c9cf53d, with a clean checkout, `make release` ended `SIGNOFF PASS` on the release kit (30 passed, the record check included) and on the updated kit (32 passed).
+**Release 1.4 is commit ca76cce**: the files that its sign-off run
+generated, on commit 600bf57 (run release-k, record
+`runs/2026-12-28-release-k.rst`). `make signoff THREADS=12` ran once, from
+a clean clone of 600bf57 with an empty build folder. The release kit's
+sign-off ended `SIGNOFF PASS` with 29 checks passed, and the kit update's
+`SIGNOFF PASS` with 31. The project's own checks passed on both databases,
+`make kit_margin` included, and `signoff/pending` is empty. At ca76cce
+`make release` ended `SIGNOFF PASS` on the release kit (30 passed, the
+record check included) and on the updated kit (32 passed).
 
-Run release-j is not one clean `make signoff` of a single commit. Its flow
-stages ran in a clone of commit 5cb692c (run trial-k); the clone was then
-brought to 92ab815, whose stage inputs differ from 5cb692c's only in the
-timing ECO's setup margin, so `make finish` ran the timing ECO and the
-finish stage again (the stage checksums decided this), and both sign-off
-halves ran as `make signoff` runs them after the flow.
+Against release 1.3 the RTL is unchanged, and synthesis, placement, the
+tree and routing gave release 1.3's databases again. Two things differ:
 
-Against release 1.2:
+* The timing ECO repairs setup at the slow corner to 0.40 ns (0.30 ns in
+  release 1.3), so that the release kit's margin covers the loss from the
+  kit update's raised wire capacitance on every path. `make kit_margin`
+  now fails when any endpoint fails with the raised rules; on release
+  1.3's database it fails (the `line_timer` to `report` paths at
+  -0.034 ns), and on release 1.4's it passes with the raised worst at
+  +0.131 ns.
+* The bad input of the placement checks' endpoint count covers
+  OpenROAD's plural message as well as the singular one.
 
-* A frame takes the settings that its first transfer carries. Each accepted
-  transfer carries the set that the core held when it was accepted, through
-  the input register and the skid, so a set received while a frame's first
-  transfer waits (a stall at the frame start, the flush behind a short
-  vertical blanking, the drain after an early start of frame) applies to
-  the next frame only, as the interface notes (Settings handover) state.
-  The bench's `handover` test plays the three cases, which release 1.2
-  fails.
-* The timing ECO balances the clock trees again on its extracted wires
-  (routed, the channel A trees arrived 0.5 ns before the others, which the
-  tree stage's global routes had not shown), each SRAM clocks two tree
-  levels ahead of its capture flops, and the timing ECO repairs setup to
-  0.30 ns.
-* The placement checks count one unconstrained endpoint (OpenROAD's
-  singular message was read as none), and `make ci` checks that count on a
-  three-flop design, in the singular and the plural form.
-* `make signoff` runs the clock report and the scan enable timing on the
-  kit-update ECO database too, with the updated kit's Liberty and that
-  database's parasitics, and both read their SDC after the parasitics.
+Release 1.3 brought the settings rule (a frame takes the settings that its
+first transfer carries, tested by the bench's `handover` test), the count
+of a single unconstrained endpoint in the placement checks, and the clock
+report and scan enable timing on the kit-update ECO database with the
+updated kit's Liberty and that database's parasitics (record
+`runs/2026-12-28-release-j.rst`).
 
 The repository carries no tags; a release is named by its commit.
 
 | release | commit | run and record | sign-off |
 |---|---|---|---|
+| 1.4 | ca76cce | release-k, `runs/2026-12-28-release-k.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32) |
 | 1.3 | c9cf53d | release-j, `runs/2026-12-28-release-j.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32) |
 | 1.2 | 54d3fa0 | release-i, `runs/2026-12-27-release-h.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32) |
 | 1.2, first build (superseded) | 52d0705 | release-g, `runs/2026-12-27-release-g.rst` | release kit PASS (29), updated kit PASS (31, run again after a fix to a generator); `make release` PASS (30, 32); hold at the fast corner +0.041 / +0.016 ns |
@@ -65,15 +59,15 @@ The repository carries no tags; a release is named by its commit.
 ## Targets and results
 
 The block is one level, so its own timing is its flat timing. Figures are
-from sign-off's reports of run release-j: the release kit's sign-off, and
+from sign-off's reports of run release-k: the release kit's sign-off, and
 the kit-update ECO's sign-off of the same database on the updated kit.
-Slack is in ns; the record gives release 1.2's figures beside them.
+Slack is in ns; the record gives release 1.3's figures beside them.
 
 | target | limit | release kit | updated kit (ECO) |
 |---|---|---|---|
-| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.315 ns setup | +0.167 ns setup |
-| hold, every corner and mode | 0.05 ns uncertainty | +0.101 ns (fast corner) | +0.122 ns (fast corner) |
-| port registers near the mean clock arrival | 0.5 ns | 0.115 ns | 0.120 ns |
+| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.329 ns setup | +0.086 ns setup |
+| hold, every corner and mode | 0.05 ns uncertainty | +0.101 ns (fast corner) | +0.120 ns (fast corner) |
+| port registers near the mean clock arrival | 0.5 ns | 0.115 ns | 0.121 ns |
 | clock slew | 150 ps at typical | 40 ps | 42 ps |
 | electrical (slew, capacitance, fanout) | Liberty and SDC limits, fanout 8; every net 5% inside (the ECO stages' check) | met; worst slew 0.5231 ns of 0.5952 on an SRAM address pin (12.1% inside), worst SRAM output load 43.1 fF of 64 | met; worst slew 0.5059 ns of 0.5952 on an SRAM address pin (15.0% inside), worst SRAM output load 47.9 fF of 64 |
 | netlist against RTL (`rtl`) | every register and output matched | 7,787 registers, all 110 outputs and 3,120 SRAM inputs matched | all matched |
@@ -85,7 +79,7 @@ Slack is in ns; the record gives release 1.2's figures beside them.
 | static IR drop | 3% per rail | 0.13% | 0.14% |
 | power | none set | 127.1 mW at typical on `workload` | 128.2 mW |
 | DRC and LVS | clean | 0 DRC, LVS clean | 0 DRC, LVS clean |
-| banned cells | none after the kit update | not applicable | 0 left; 1,610 instances changed (1,556 replaced, 29 sized, 14 buffers for slew, 1 for hold, 10 antenna diodes), 945 start cells moved, 3,981 nets rerouted (the ECO stage's count) |
+| banned cells | none after the kit update | not applicable | 0 left; 1,608 instances changed (1,555 replaced, 28 sized, 13 buffers for slew, 1 for hold, 11 antenna diodes), 944 start cells moved, 3,972 nets rerouted (the ECO stage's count) |
 | sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
 The starting utilization is the floorplan stage's (cells, scan growth, ties
@@ -94,10 +88,15 @@ sign-off's after the tree, repair and routing. By the project's clock report
 on the release kit's final database, skew on `clk` is 1.020, 0.677 and
 0.480 ns at the slow, typical and fast corners (release 1.2: 0.633, 0.528
 and 0.424), with mean arrivals of 3.41, 2.17 and 1.49 ns; the flow added
-1,667 hold buffers (release 1.2: 1,643). The 12% of the kit update costs
-0.349 ns of setup at the slow corner on the worst path before the ECO
-(`make kit_margin`: `u_in_port.line_timer[0]` to `u_cfg_cdc.report[0]`),
-leaving -0.034 ns, which the kit-update ECO's sizing repairs.
+1,667 hold buffers (release 1.2: 1,643). With the kit's cells and the
+raised wire capacitance alone (`make kit_margin`), the worst setup at the
+slow corner is +0.131 ns on a ramp path (a loss of 0.198 ns), and the path
+from `u_in_port.line_timer[0]` to `u_cfg_cdc.report[0]` goes from +0.513 to
++0.181 ns. With the banned cells swapped as well, the worst is +0.121 ns
+before the kit-update ECO. The ECO ends at +0.086 ns on
+`u_in_port.line_period[1]` to `u_cfg_cdc.report[0]`, below the +0.121 ns
+before it; which of its changes cost that path the difference was not
+traced.
 
 Open points:
 
@@ -106,21 +105,20 @@ Open points:
   1,667 hold buffers (release 1.2: 1,643). The trees' means lie within
   0.12 ns of each other on the extracted wires once the timing ECO has
   balanced them; the spread is inside the trees, whose latest registers
-  arrive 0.89 ns after the mean. The tree stage balances the trees on
-  global routes that put the channel A trees about 0.5 ns later than the
-  routed wires do, and why that estimate is off was not found. The
-  registers on port paths sit 0.115 ns (0.120 ns) from the mean, inside
-  sign-off's 0.5 ns.
-* The release kit's setup margin (+0.315 ns) does not cover the kit
-  update's loss on every path. The path from `u_in_port.line_timer[0]` to
-  `u_cfg_cdc.report[0]` runs through long wires (two nets of about 215 fF
-  at the slow corner) and loses 0.349 ns to the raised capacitance, so it reads -0.034 ns on the updated kit before
-  the ECO (`make kit_margin`), which the kit-update ECO's sizing mends.
-  A timing ECO at a setup margin of 0.40 ns on the same routed database
-  (run eco40) took these paths above +0.40 ns, which would leave about
-  +0.05 ns after the loss, while its worst path, an SRAM read path, stayed
-  at +0.329 ns; it ran after run release-j had started and is not in this
-  release.
+  arrive 0.89 ns after the mean. The registers on port paths sit 0.115 ns
+  (0.121 ns) from the mean, inside sign-off's 0.5 ns.
+* The tree stage balances the trees on global routes with the platform's
+  layer resistance, which is 1.4 to 5.8 times the extraction rules' (0.44
+  ohm/um on Metal2 to Metal5, 20 ohm a cut). The channel A gates are fed by
+  the two longest clock nets, which the balance's global route put on
+  Metal2 and Metal3, so their trees read 0.37 to 0.57 ns later than their
+  routed wires do, and the other trees were delayed to match them. Run
+  trial-l (record `runs/2026-12-28-release-k.rst`) balanced on the
+  extraction's resistance and the routed clock nets' capacitance per
+  micron: the mean arrival fell from 3.41 to 3.04 ns, hold buffers from
+  1,667 to 1,586, and the timing ECO ended at +0.337 ns setup and +0.122 ns
+  hold, but skew stayed at 0.99 ns. That change is not in the flow and was
+  not signed off.
 * The vertical counterpart of the late start is not built. Where a vertical
   run that did not start at a contour becomes a band run four rows before
   its end, the offset steps between two rows by about half of `|Oh - Ov|`
@@ -160,9 +158,10 @@ Open points:
   (30 of 30, limit 85%).
 * `scan_en` is held by case analysis in both sign-off modes, so sign-off does
   not time its tree. `scripts/scan_enable_timing.tcl` stands in, on both
-  databases. In run release-j it read setup +16.813 and +20.859 ns and hold
+  databases. In run release-k it read setup +16.813 and +20.859 ns and hold
   +1.016 and +0.300 ns at the slow and fast corners on the release kit's
-  database, and setup +16.619 and +20.798 ns and hold +1.056 and +0.309 ns on the kit-update ECO database.
+  database, and setup +16.617 and +20.797 ns and hold +1.057 and +0.309 ns
+  on the kit-update ECO database.
 * The bench's `handover` test plays each of its three cases at one timing
   and does not sweep the distance between a commit and a frame's first
   transfer. Its input monitor keeps a four-row frame as complete when the
@@ -178,16 +177,16 @@ Open points:
 `make handoff` writes the views of the kit-update ECO database into
 `build/handoff/`, and `handoff/` holds the committed text views, which the
 ECO's sign-off compares with a fresh build (`rebuilt`). The large views of
-run release-j, whose ECO database is signed off (`make handoff_sums`):
+run release-k, whose ECO database is signed off (`make handoff_sums`):
 
 | file | bytes | SHA-256 |
 |---|---|---|
-| `diver_dbn.gds` | 82,558,010 | `d730d80bb003b7d380a618386003a3d25bdda593b925dda9ac41617c567d59c9` |
-| `diver_dbn.v` | 13,939,919 | `c6e7b9d00019b10d5056394f8e335378e5dc991d7ac84dea8dc27f103be9f365` |
-| `diver_dbn_pg.v` | 19,565,671 | `71f1d6ec6587861a4a4c19e7d1a3828a44efcc2631ccc0764e31752201460231` |
-| `diver_dbn_slow_1p08V_125C.spef` | 69,977,660 | `006e3acef0871275913d82bc0dfc488ba207b846a19b68e756181e76c18a8640` |
-| `diver_dbn_typ_1p20V_25C.spef` | 70,002,969 | `4a555825e7aa6fbb9731347bcd1423b6bcaf367ad24ab5d19f21ed221b6f39e3` |
-| `diver_dbn_fast_1p32V_m40C.spef` | 70,017,648 | `2edd57713dc49c63a17f494eebeb7c06ca792d1f58d0565877a269b86ec339ff` |
+| `diver_dbn.gds` | 82,559,952 | `303195c1ce5ba882a9c341cb1bab9f113e42bee4110464c56171d2d639a9f865` |
+| `diver_dbn.v` | 13,939,751 | `0c74a4fa9d12cebe7511771d2672e43140b2c460c3ff4e83bb871b5176ae90d2` |
+| `diver_dbn_pg.v` | 19,565,455 | `5ef663d0253885d83e1fe6fea5d3674480a90f47d55b0b4dc909deb0fa89312f` |
+| `diver_dbn_slow_1p08V_125C.spef` | 69,982,546 | `3ab57cc381575b572c1e36b7aa1381de7cee795cb72a98dd827e741395e06abc` |
+| `diver_dbn_typ_1p20V_25C.spef` | 70,007,677 | `08af28fd913551d03a2740ba102deb44a7845dfb4638fed023e59f79ac6305b8` |
+| `diver_dbn_fast_1p32V_m40C.spef` | 70,022,336 | `371b044968836b599f4f87b46bf6883000b1283c75e63c1b8a0740c9c7a26e0e` |
 
 The hand-off LEF keeps release 1.1's outline, its 245 pins and their shapes
 exactly; only its obstructions (the routed wires inside the block) differ.
