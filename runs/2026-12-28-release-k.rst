@@ -62,8 +62,18 @@ With the banned cells swapped as well, setup before the kit-update ECO was
 slew, one for hold and 11 diodes (1,608 instances changed, 944 moved,
 3,972 nets rerouted), and ended at +0.086 ns on
 ``u_in_port.line_period[1]`` to ``u_cfg_cdc.report[0]`` and +0.120 ns hold.
-Release 1.3's kit-update ECO ended at +0.167 ns; which of this ECO's
-changes cost the ``line_period`` path was not traced.
+Release 1.3's kit-update ECO ended at +0.167 ns. Before this ECO the
+``line_period`` path read +0.248 ns (banned cells swapped, raised rules,
+the signed-off wires). No cell on it changed, and only one of its nets
+(``_23731_``) has a replaced cell as a side load, yet the ECO's detailed
+routing rerouted its other nets too: the net from
+``wire34053`` to ``wire30752`` went from 0.240 to 0.263 pF with a new
+route of jogs on Metal4 and Metal5. The path's arrival grew by 0.167 ns in
+steps of 0.01 to 0.07 ns, the largest on that net. The ECO stage counts
+3,972 nets whose wires it removed, sign-off counts 4,493 rerouted nets, and
+a comparison of the two DEF files finds 4,507 nets with changed wires, 623
+of them outside the stage's list. Why the router moved nets that the ECO
+did not touch was not traced.
 
 The verdicts::
 
@@ -185,8 +195,9 @@ What is still open after run release-k
 * Skew on ``clk`` is 1.02 ns at the slow corner against the aim of 0.4 ns;
   its spread is inside the trees, and the mend of the tree stage's
   estimate (run trial-l) leaves it at 0.99 ns.
-* The kit-update ECO ends 0.035 ns below the setup it started from; the
-  cause was not traced.
+* The kit-update ECO ends 0.035 ns below the setup it started from,
+  because its detailed routing reroutes nets that it did not touch (above);
+  why the router moves them was not traced.
 * The ``handover`` test plays each case at one timing, and its input
   monitor keeps a four-row frame by a rule that a frame cut at exactly four
   rows could defeat (the comparison with the model is not affected).

@@ -79,7 +79,7 @@ Slack is in ns; the record gives release 1.3's figures beside them.
 | static IR drop | 3% per rail | 0.13% | 0.14% |
 | power | none set | 127.1 mW at typical on `workload` | 128.2 mW |
 | DRC and LVS | clean | 0 DRC, LVS clean | 0 DRC, LVS clean |
-| banned cells | none after the kit update | not applicable | 0 left; 1,608 instances changed (1,555 replaced, 28 sized, 13 buffers for slew, 1 for hold, 11 antenna diodes), 944 start cells moved, 3,972 nets rerouted (the ECO stage's count) |
+| banned cells | none after the kit update | not applicable | 0 left; 1,608 instances changed (1,555 replaced, 28 sized, 13 buffers for slew, 1 for hold, 11 antenna diodes), 944 start cells moved, 3,972 nets rerouted by the ECO stage's count, 4,493 by sign-off's (the router also moved wires of nets that the stage did not touch) |
 | sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
 The starting utilization is the floorplan stage's (cells, scan growth, ties
@@ -94,9 +94,12 @@ slow corner is +0.131 ns on a ramp path (a loss of 0.198 ns), and the path
 from `u_in_port.line_timer[0]` to `u_cfg_cdc.report[0]` goes from +0.513 to
 +0.181 ns. With the banned cells swapped as well, the worst is +0.121 ns
 before the kit-update ECO. The ECO ends at +0.086 ns on
-`u_in_port.line_period[1]` to `u_cfg_cdc.report[0]`, below the +0.121 ns
-before it; which of its changes cost that path the difference was not
-traced.
+`u_in_port.line_period[1]` to `u_cfg_cdc.report[0]`, which read +0.248 ns
+before it. No cell on that path changed, but the ECO's detailed routing
+rerouted its nets, such as
+the 0.24 pF net from `wire34053` to `wire30752`, which came out 10% heavier
+(0.263 pF at the slow corner); the path's delay grew by 0.167 ns in small
+steps along it.
 
 Open points:
 
@@ -119,6 +122,12 @@ Open points:
   1,667 to 1,586, and the timing ECO ended at +0.337 ns setup and +0.122 ns
   hold, but skew stayed at 0.99 ns. That change is not in the flow and was
   not signed off.
+* The kit-update ECO's detailed routing moves the wires of nets that the
+  stage did not touch: 623 nets outside the 3,972 whose wires it removed
+  changed route (DEF comparison). On the path from
+  `u_in_port.line_period[1]` to `u_cfg_cdc.report[0]` that cost 0.167 ns,
+  so the ECO ends at +0.086 ns where it started at +0.121 ns. Why the
+  router moves them was not traced.
 * The vertical counterpart of the late start is not built. Where a vertical
   run that did not start at a contour becomes a band run four rows before
   its end, the offset steps between two rows by about half of `|Oh - Ov|`
