@@ -39,9 +39,10 @@ Run release-k
 -------------
 
 ``make signoff THREADS=12`` in a clean clone of 600bf57 with an empty
-build folder. The netlist, the placement and the tree stage's DEF are
-byte for byte release 1.3's (same checksums), and so is routing by its
-timing (-0.277 ns setup, -0.137 ns hold before the ECO). The timing ECO
+build folder. The netlist and the DEF files of placement, the tree stage
+and routing are byte for byte release 1.3's (run trial-k's, same
+checksums); routed setup was -0.277 ns and hold -0.137 ns before the
+timing ECO. The timing ECO
 took 790 s, balanced the trees with 12 buffers, added 775 hold buffers
 and ended at +0.329 ns setup and +0.101 ns hold, as eco40 had.
 
