@@ -58,8 +58,8 @@ First review
      - With back-to-back frames a new bypass setting reached the tail of the
        previous frame.
      - serious
-     - ``in_ready`` stays low after the flush until the last output has left,
-       and the new set is applied only then.
+     - ``in_ready`` stays low after the flush at least until the last output
+       has left, and the new set is applied only then.
      - ``settings`` (bypass and threshold changed between frames at the
        shortest blanking, each frame bit-exact)
      - pass

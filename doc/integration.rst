@@ -45,8 +45,9 @@ difference between 56 and 40.
 
 Between frames the upstream must leave at least four line periods plus 40
 clocks of blanking, because the block flushes the last four rows at the input
-line period. ``in_ready`` is held low until the flush has finished, so a
-shorter gap costs throughput but no data.
+line period. ``in_ready`` is held low through the flush until the pipeline
+has drained, as *Diver-DBN interface* (Input stream) gives, so a shorter gap
+costs throughput but no data.
 
 A strip at 60 Hz needs 133 Mpixel/s on average (1,024 x 2,160 x 60), and the
 block takes 236 Mpixel/s within a line.

@@ -61,14 +61,25 @@ except that ``in_ready`` is low
   without traffic, while one more transfer can still be accepted at the edge
   in between,
 * while a short line is padded,
-* from the end of a frame's last row through its flush, rising again one clock
-  after the transfer of the flush's last output,
-* after an early start of frame, until the old frame's last output has left.
+* from the end of a frame's last row through its flush,
+* after an early start of frame, while the old frame drains.
 
 In the last three cases ``in_ready`` falls a clock after the transfer that ends
 the short line, ends the frame's last row or carries the early ``in_sof``, so
-one more transfer can be accepted. It waits until the pad, flush or drain is
-over.
+one more transfer can be accepted. After a short line it waits until the pad
+is over.
+
+After a flush or an early start of frame, ``in_ready`` rises again one clock
+after the transfer of the old frame's last output or, where that is later,
+``40 - LOOKAHEAD/2`` clocks after the old frame's last slot. The block hands
+the line buffers one column pair a clock, a slot: a transfer, a pad slot or a
+flush slot. The old frame's last slot is pair 511 of its last flush row or,
+after an early start of frame, of the last row that the old frame started;
+where the ``in_sof`` cuts that row short, a pad completes it, and the pad's
+slots follow the ``in_sof`` transfer one a clock. After a flush the second moment
+is the later one only where ``LOOKAHEAD`` is below 30, and it then comes
+``16 - LOOKAHEAD/2`` clocks after the transfer of the last output. Neither
+count includes a clock that a stall freezes.
 
 The upstream must leave at least four line periods plus 40 clocks of blanking
 between frames. Line blanking is free up to a line period of 65,535 clocks.

@@ -481,9 +481,10 @@ of back-to-back transfers and ``out_ready`` high this equals the period at the
 port, and the last four output rows leave at the same latency as the others.
 The count saturates, so with lines longer than the limit in *Diver-DBN
 interface* (Input stream) the flush rows start early. ``in_ready`` stays low
-from the end of the last row until the flush's last output has left. The
-upstream must therefore leave four line periods plus 40 clocks of vertical
-blanking between frames (a strip at 60 Hz has about 90 lines of it).
+from the end of the last row until the flush has drained; *Diver-DBN
+interface* (Input stream) gives the clock at which it rises. The upstream
+must therefore leave four line periods plus 40 clocks of vertical blanking
+between frames (a strip at 60 Hz has about 90 lines of it).
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~

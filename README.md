@@ -178,6 +178,15 @@ Open points:
   rows in front of such a frame would be matched to the wrong input frame
   in the edge and bypass checks (the comparison with the model is not
   affected).
+* The bench checks that a frame offered at the minimum vertical blanking is
+  accepted at once, but not the clock at which `in_ready` rises after a
+  flush or an early start of frame (*Diver-DBN interface*, Input stream),
+  and it runs at `LOOKAHEAD` 32 only. The rule follows from the input
+  port's drain count. A simulation outside the bench, of one frame end and
+  one early start at each `LOOKAHEAD` from 24 to 32 with `out_ready` high,
+  gave the clocks that the rule gives (after a flush, 4, 3 and 2 clocks
+  after the last output at 24, 26 and 28, and one at 30 and 32); cases with
+  stalls were not simulated in it.
 * Sign-off did not check metal density, and the GDS has no metal fill (see
   the integration notes).
 
