@@ -744,40 +744,35 @@ built with at most 8 loads a buffer, the kit's fanout limit. The tree builder
 would put the SRAMs on a macro tree of their own that arrives well before the
 flops that capture their read data, so their clock pins are taken off the net
 while the tree is built. Each SRAM then gets a buffer of its own on the
-nearest parent net of a register leaf of its own tree (the line buffers'
-gated clock for the line buffers, ``clk`` for the vertical state). The
-buffer hangs two tree levels above that net, so that the SRAM clocks ahead
-of its capture flops (0.26 to 0.43 ns ahead of their mean by the tree
-stage's estimate in run trial-k). The read path binds (6.99 ns from clock
-to output at the slow corner), while the address and data inputs have about
-5 ns to spare, and an SRAM can share little more than the clock root with
-some of its capture flops, so the derates on both branches count in full.
-The buffer stands beside the parent's driver and drives the wire to the SRAM.
-That wire later gets a repeater for each 400 um (the clock wire limit), so
-the buffer hangs one tree level higher for each such length of its
-distance, on a net below the fanout limit: the state SRAMs stand 560 and
-1,040 um from the nearest such parent, and without this their clocks arrived
-up to 0.43 ns after their capture flops at the slow corner. The tree builder places a gated tree's root buffer at the centre
-of its sinks, and the gate (``sg13g2_slgcp_1``, the kit's only size) would
-then drive a long wire, so each gate drives a ``sg13g2_buf_16`` beside it. A
-clock net left with more than 8 loads is split by location, and clock wires
-that are too long for their slew get buffers.
+nearest parent net of a register leaf of its own tree (the line buffers' gated
+clock for the line buffers, ``clk`` for the vertical state). The buffer hangs
+two tree levels above that net, so that the SRAM clocks ahead of its capture
+flops. The read path binds (6.99 ns from clock to output at the slow corner),
+while the address and data inputs have about 5 ns to spare, and an SRAM can
+share little more than the clock root with some of its capture flops, so the
+derates on both branches count in full. The buffer stands beside the parent's
+driver and drives the wire to the SRAM. That wire later gets a repeater for
+each 400 um (the clock wire limit), so the buffer hangs one tree level higher
+for each such length of its distance, on a net below the fanout limit, or the
+repeaters would make a distant SRAM clock after its capture flops. The tree
+builder places a gated tree's root buffer at the centre of its sinks, and the
+gate (``sg13g2_slgcp_1``, the kit's only size) would then drive a long wire,
+so each gate drives a ``sg13g2_buf_16`` beside it. A clock net left with more
+than 8 loads is split by location, and clock wires that are too long for their
+slew get buffers.
 
-Nothing but the west strip, the gaps between the macros of a row and the
-logic region's west edge lets a wire cross the macro rows north to south,
-and the global router sent clock wires that crossed the double row of line
-buffers 1 and 2 round through the logic region. In the first trial of the
-new outline a leaf in channel A reached registers in channel B over 3.6 mm of
-wire for a 0.63 mm hop, and the line buffers' gate took its clock over
-2.3 mm. Registers in channel B arrived up to 2.2 ns after the mean at the
-slow corner. So no clock tree crosses a row. Before the tree is built, each
-gate's registers west of the logic region are split by the channel they
-stand nearest, and each part gets a copy of the gate at the channel's mouth
-on the logic region's edge, with the gate's enable and test enable. The gate
-itself keeps the registers in the logic region and stands at their centre.
-The copies are gated exactly as the gate is, so every register sees the same
-clock, and sign-off's netlist comparison proves them as enables. Each SRAM
-follows the copy of its gate for the channel that its pins face.
+Nothing but the west strip, the gaps between the macros of a row and the logic
+region's west edge lets a wire cross the macro rows north to south, so a clock
+wire from one channel to another detours round the rows, by millimetres where
+it crosses the double row of line buffers 1 and 2, and the registers behind it
+clock late. So no clock tree crosses a row. Before the tree is built, each
+gate's registers west of the logic region are split by the channel they stand
+nearest, and each part gets a copy of the gate at the channel's mouth on the
+logic region's edge, with the gate's enable and test enable. The gate itself
+keeps the registers in the logic region and stands at their centre. The copies
+are gated exactly as the gate is, so every register sees the same clock, and
+sign-off's netlist comparison proves them as enables. Each SRAM follows the
+copy of its gate for the channel that its pins face.
 
 The tree builder balances the trees of the gates, their copies and the
 ungated registers on its own wire estimate, which does not see the routes.
@@ -787,12 +782,12 @@ than 0.06 ns (half a buffer) before the latest tree's mean gets a
 ``sg13g2_buf_4`` in front of its root, one a round for up to eight rounds
 (``cts_clock_balance.txt``). Repair in that stage then goes back to the
 placement estimate, and the routing stage routes again from the start.
-The global routes still misjudge the routed clock wires: in run trial-j the
-channel A trees of the line buffers and of the window arrived about 0.5 ns
-before the others once routed and extracted. The timing ECO therefore
-balances the trees once more in the same way on its extracted wires, before
-its repair (``eco_clock_balance.txt``), and routes the new buffers with the
-rest of its changes.
+The global routes' estimate still misjudges the routed clock wires, since
+it takes the platform's layer resistance, which on Metal2 to Metal5 is
+higher than the extraction rules'. The timing ECO therefore balances the
+trees once more in the same way on its extracted wires, before its repair
+(``eco_clock_balance.txt``), and routes the new buffers with the rest of
+its changes.
 
 The builder leaves a few registers as outliers: hung straight on a branch
 net, or more than 150 um from their leaf driver (the input port's gated
@@ -801,15 +796,14 @@ tree had registers up to 600 um away). Each such register gets a
 to its clock pin.
 
 Port budgets count from the mean clock arrival at the registers, and the
-registers on port paths must stay within 0.5 ns of it (early arrival, with
-the derate) at every corner. The output port's registers sit at the east
-edge on short branches and arrive early. After the tree, each leaf that
-clocks a register on a port path of ``clk`` more than 0.15 ns (late
-arrival, placement estimate, slow corner) before the mean gets a
-``sg13g2_buf_2`` in front of its driver, one a round for up to four rounds,
-and every other sink of that leaf moves with it. The lead of 0.15 ns leaves
-room for what routing adds (about 0.07 ns on the output port's leaves in run
-release-a). The flow reports the rounds in ``cts_port_clock.txt``.
+registers on port paths must stay within 0.5 ns of it (early arrival, with the
+derate) at every corner. The output port's registers sit at the east edge on
+short branches and arrive early. After the tree, each leaf that clocks a
+register on a port path of ``clk`` more than 0.15 ns (late arrival, placement
+estimate, slow corner) before the mean gets a ``sg13g2_buf_2`` in front of its
+driver, one a round for up to four rounds, and every other sink of that leaf
+moves with it. The lead of 0.15 ns leaves room for the delay that routing adds
+to those leaves. The flow reports the rounds in ``cts_port_clock.txt``.
 ``scripts/clock_report.tcl`` reports the insertion delay and skew of each
 clock at each corner, and the skew between each SRAM and its capture flops.
 
@@ -832,17 +826,17 @@ banned cell               replacement               width (um)
 ``sg13g2_dlygate4sd1_1``  ``sg13g2_dlygate4sd2_1``  3.84, unchanged
 ========================  ========================  ===================
 
-The replacement has the function and pin names of the banned cell, so the
-swap is a change of size. Nets keep their names and pins, equivalence sees a
+The replacement has the function and pin names of the banned cell, so the swap
+is a change of size. Nets keep their names and pins, equivalence sees a
 resize, and only the replaced cell and its own nets are placed and routed
 again. An inverter in front of a plain NAND2 or NOR2 would take a little less
-area (12.7 against 14.5 um2 for the NAND), but each of the 1,113 instances
-would gain a cell and a net, and the netlist would no longer match the start
-gate for gate. The cost of the larger cells is their non-inverted input, which
-loads its driver with about 5.3 fF in place of 2.8 fF. The second delay gate
-has the footprint and pins of the first and a longer delay, so a hold buffer
-keeps its margin. The signed-off database holds no ``sg13g2_dlygate4sd1_1``,
-and hold repair now leaves it out.
+area (12.7 against 14.5 um2 for the NAND), but each instance would gain a cell
+and a net, and the netlist would no longer match the start gate for gate. The
+cost of the larger cells is their non-inverted input, which loads its driver
+with about 5.3 fF in place of 2.8 fF. The second delay gate has the footprint
+and pins of the first and a longer delay, so a hold buffer keeps its margin.
+The signed-off database holds no ``sg13g2_dlygate4sd1_1``, and hold repair now
+leaves it out.
 
 The extraction rules get both capacitance terms of every Metal1 to Metal5
 table raised by 12%: the coupling to neighbours on the same layer, and the
@@ -851,17 +845,14 @@ dielectric moves both, and raising both keeps each wire's total at exactly
 1.12 times the kit's figure, as in the per-layer estimate that the flow uses
 before routing. Resistance, TopMetal1 and TopMetal2 are unchanged.
 
-The release kit's setup margin must cover the loss from the raised
-capacitance alone on every path, before the ECO changes any cell. The loss
-is largest on paths through long wires: the path from
-``u_in_port.line_timer[0]`` to ``u_cfg_cdc.report[0]``, with two nets of
-about 215 fF at the slow corner, loses about 0.35 ns. The timing ECO
-therefore repairs setup at the slow corner to 0.40 ns on the extracted
-wires, and ``make kit_margin`` times the signed-off database with the kit's
-rules and with the raised rules, both on the installed Liberty, and fails
-if any endpoint fails with the raised ones. The SRAM read paths cannot be
-repaired to 0.40 ns, since the SRAM's 6.99 ns from clock to output takes
-most of the period, but their wires are short. In run release-k the worst
-of them stays at +0.329 ns and loses 0.054 ns, the ``line_timer`` path
-goes from +0.513 to +0.181 ns, and the worst path with the raised rules is
-a ramp path at +0.131 ns.
+The release kit's setup margin must cover the loss from the raised capacitance
+alone on every path, before the ECO changes any cell. The loss is largest on
+paths through long wires: on release 1.3's signed-off database (run release-j)
+the path that failed worst with the raised rules, with two nets of about 215
+fF at the slow corner, lost 0.35 ns. The timing ECO therefore repairs setup at
+the slow corner to 0.40 ns on the extracted wires, and ``make kit_margin``
+times the signed-off database with the kit's rules and with the raised rules,
+both on the installed Liberty, and fails if any endpoint fails with the raised
+ones. The SRAM read paths cannot be repaired to 0.40 ns, since the SRAM's 6.99
+ns from clock to output takes most of the period, but their wires are short,
+so they lose little.
