@@ -805,7 +805,9 @@ driver, one a round for up to four rounds, and every other sink of that leaf
 moves with it. The lead of 0.15 ns leaves room for the delay that routing adds
 to those leaves. The flow reports the rounds in ``cts_port_clock.txt``.
 ``scripts/clock_report.tcl`` reports the insertion delay and skew of each
-clock at each corner, and the skew between each SRAM and its capture flops.
+clock at each corner, the five latest and earliest registers of each clock
+with the clock net at their pins, and the skew between each SRAM and its
+capture flops.
 
 Kit update
 ----------

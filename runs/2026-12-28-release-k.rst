@@ -190,12 +190,45 @@ trial-l was not signed off, and the change is not in the flow: the
 capacitance figures were fitted on one layout, and the change would need a
 new sign-off run.
 
+The registers that set the skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the release, ``scripts/clock_report.tcl`` gained a list of the five
+latest and earliest registers of each clock. It was run on this run's
+final database (release kit, extracted, ``constraints/diver_dbn_func.sdc``)
+from the run's build folder; its summary and SRAM rows are the same as the
+run's own clock report. The slow corner of ``clk``::
+
+    corner clock    side  rank arrival  - mean  pin, net
+    slow   clk      late     1   4.304  +0.891  u_in_port.skid_settings[28]$_DFF_PN0_/CLK  clknet_leaf_32_clk_regs
+    slow   clk      late     2   4.304  +0.891  u_in_port.skid_settings[10]$_DFF_PN0_/CLK  clknet_leaf_32_clk_regs
+    slow   clk      late     3   3.977  +0.564  u_line_buffers.capture_buffers[123]$_DFF_P_/CLK  clock_stray_103
+    slow   clk      late     4   3.937  +0.524  u_line_buffers.capture_buffers[125]$_DFF_P_/CLK  clknet_leaf_8_u_line_buffers.u_clock_gate.u_cell_channel_B_clk
+    slow   clk      late     5   3.937  +0.524  u_line_buffers.capture_buffers[124]$_DFF_P_/CLK  clknet_leaf_8_u_line_buffers.u_clock_gate.u_cell_channel_B_clk
+    slow   clk      early    1   3.285  -0.128  u_in_port.skid_word[15]$_DFF_P_/CLK  clknet_leaf_16_clk_regs
+    slow   clk      early    2   3.285  -0.128  u_in_port.skid_word[77]$_DFF_P_/CLK  clknet_leaf_16_clk_regs
+
+The two latest registers are the only ones on their leaf. The DEF places
+them with the other 34 ``skid_settings`` registers in a 90 by 102 um area
+of the logic region's north-east (x 1,815 to 1,906 um, y 1,319 to
+1,421 um), and a probe of the clock pins on the same database (work
+folder) finds those on leaves 39 to 44 of the same tree, within 0.1 ns of
+the mean. Leaf 32's buffer stands beside its registers,
+but the branch buffer above it, ``clkbuf_4_7_1_clk_regs``, stands at
+(587, 658) um, and the tree reaches the leaf through five long-wire
+repeaters (``max_length32304``, ``wire32303`` to ``wire32300``). These two
+registers set 0.33 ns of the 1.020 ns: the next latest arrives at
+3.977 ns, which against the earliest at 3.285 ns would give 0.692 ns. The
+tree stage's rule for outlying registers looks only at the distance from
+a register to its leaf buffer, so it does not see this leaf.
+
 What is still open after run release-k
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Skew on ``clk`` is 1.02 ns at the slow corner against the aim of 0.4 ns;
-  its spread is inside the trees, and the mend of the tree stage's
-  estimate (run trial-l) leaves it at 0.99 ns.
+* Skew on ``clk`` is 1.02 ns at the slow corner against the aim of 0.4 ns,
+  0.33 ns of it from two registers on a leaf hung far from its branch
+  (above); the mend of the tree stage's estimate (run trial-l) leaves it at
+  0.99 ns.
 * The kit-update ECO ends 0.035 ns below the setup it started from,
   because its detailed routing reroutes nets that it did not touch (above);
   why the router moves them was not traced.

@@ -7,6 +7,8 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set corners {slow typ fast}
 set clocks {clk apb_clk}
+# Registers listed at each end of a clock's arrivals
+set edge_count 5
 
 foreach name {ODB FLOW_HOME PDK_ROOT} {
   if {![info exists ::env($name)]} {
@@ -58,6 +60,7 @@ if {![info exists ::env(CORNER)]} {
   set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$root/build/checks/clock_report.txt"}]
   set clock_rows {}
   set sram_rows {}
+  set edge_rows {}
   set sources {}
   foreach corner $corners {
     set ::env(CORNER) $corner
@@ -70,9 +73,9 @@ if {![info exists ::env(CORNER)]} {
 
     # Rows of this corner: one for each clock, the same SRAMs as at the
     # first corner, and the parasitics read
-    set found [dict create CLOCK {} SRAM {} SOURCE {}]
+    set found [dict create CLOCK {} SRAM {} SOURCE {} EDGE {}]
     foreach line [split $output "\n"] {
-      if {[regexp {^(CLOCK|SRAM|SOURCE)\s(.*)$} $line -> kind row]} {
+      if {[regexp {^(CLOCK|SRAM|SOURCE|EDGE)\s(.*)$} $line -> kind row]} {
         dict lappend found $kind [regexp -all -inline {\S+} $row]
       }
     }
@@ -80,6 +83,22 @@ if {![info exists ::env(CORNER)]} {
       foreach row [dict get $found $kind] {
         if {[llength $row] != $fields || [lindex $row 0] ne $corner || ![numbers [lrange $row 2 end]]} {
           puts "CLOCK REPORT FAIL: unparsed result $kind $row"
+          exit 1
+        }
+      }
+    }
+    foreach row [dict get $found EDGE] {
+      if {[llength $row] != 8 || [lindex $row 0] ne $corner || [lindex $row 1] ni $clocks
+          || [lindex $row 2] ni {late early} || ![numbers [lrange $row 3 5]]} {
+        puts "CLOCK REPORT FAIL: unparsed result EDGE $row"
+        exit 1
+      }
+    }
+    foreach clock $clocks {
+      foreach side {late early} {
+        set rows [lsearch -all -inline -glob [dict get $found EDGE] [list $corner $clock $side *]]
+        if {[llength $rows] != $edge_count} {
+          puts "CLOCK REPORT FAIL: [llength $rows] $side registers of $clock at the $corner corner, expected $edge_count"
           exit 1
         }
       }
@@ -95,6 +114,7 @@ if {![info exists ::env(CORNER)]} {
     }
     lappend clock_rows {*}[dict get $found CLOCK]
     lappend sram_rows {*}[dict get $found SRAM]
+    lappend edge_rows {*}[dict get $found EDGE]
     lappend sources "$corner [lindex [dict get $found SOURCE] 0]"
     puts "$corner corner: [expr {[clock seconds] - $start}] s"
   }
@@ -111,6 +131,14 @@ if {![info exists ::env(CORNER)]} {
   puts $fp [format "%-6s %-8s %9s %7s %7s %7s %7s" corner clock registers min mean max skew]
   foreach row $clock_rows {
     puts $fp [format "%-6s %-8s %9d %7.3f %7.3f %7.3f %7.3f" {*}$row]
+  }
+  puts $fp ""
+  puts $fp "The $edge_count latest and earliest registers of each clock (ns), with the clock net at the pin"
+  puts $fp ""
+  puts $fp [format "%-6s %-8s %-5s %4s %7s %7s  %s" corner clock side rank arrival "- mean" "pin, net"]
+  foreach row $edge_rows {
+    lassign $row corner clock side rank time offset name net
+    puts $fp [format "%-6s %-8s %-5s %4d %7.3f %+7.3f  %s  %s" $corner $clock $side $rank $time $offset $name $net]
   }
   puts $fp ""
   puts $fp "SRAM clock pins against the flops that capture B_DOUT (ns), skew = flop - SRAM"
@@ -165,9 +193,12 @@ proc spread {values} {
 # Registers of each clock
 foreach clock $clocks {
   set arrivals {}
+  set pins {}
   foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] ne $sram_master} {
-      lappend arrivals [arrival $pin]
+      set time [arrival $pin]
+      lappend arrivals $time
+      lappend pins [list $time [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
     }
   }
   if {[llength $arrivals] == 0} {
@@ -176,6 +207,20 @@ foreach clock $clocks {
   }
   lassign [spread $arrivals] low mean high
   puts "CLOCK $corner $clock [llength $arrivals] $low $mean $high [expr {$high - $low}]"
+
+  # The registers that set the skew: the latest and the earliest, each with
+  # the clock net at its pin
+  set sorted [lsort -real -index 0 $pins]
+  set count [llength $sorted]
+  foreach {side picks} [list late [lrange [lreverse $sorted] 0 [expr {$edge_count - 1}]] \
+      early [lrange $sorted 0 [expr {$edge_count - 1}]]] {
+    set rank 0
+    foreach pick $picks {
+      incr rank
+      lassign $pick time name net
+      puts "EDGE $corner $clock $side $rank $time [expr {$time - $mean}] $name $net"
+    }
+  }
 }
 
 # Buffers and hold delay cells between a macro output and its capture flop
