@@ -790,8 +790,7 @@ trees once more in the same way on its extracted wires, before its repair
 its changes.
 
 The builder leaves a few registers as outliers: hung straight on a branch
-net, or more than 150 um from their leaf driver (the input port's gated
-tree had registers up to 600 um away). Each such register gets a
+net, or more than 150 um from their leaf driver. Each such register gets a
 ``sg13g2_buf_4`` beside it, which gives it a leaf's depth and a short wire
 to its clock pin.
 
