@@ -792,11 +792,7 @@ its changes.
 The builder leaves a few registers as outliers: hung straight on a branch
 net, or more than 150 um from their leaf driver. Each such register gets a
 ``sg13g2_buf_4`` beside it, which gives it a leaf's depth and a short wire
-to its clock pin. The builder can also hang a whole leaf on a branch buffer
-far from it, and the wire between them then gets long-wire repeaters that
-clock the leaf's registers late. A leaf more than 800 um (twice the clock
-wire limit) from its branch buffer moves to the nearest branch net of the
-same tree that drives other leaves and has room under the fanout limit.
+to its clock pin.
 
 Port budgets count from the mean clock arrival at the registers, and the
 registers on port paths must stay within 0.5 ns of it (early arrival, with the
