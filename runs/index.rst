@@ -581,6 +581,36 @@ purpose.
      - not run
      - not recorded
      - not recorded
+   * - trial-m: tree stage with the far-leaf rule on release-k's placement, work folder (stopped after the tree stage)
+     - dbfdf66's rule, with a fallback that moves single registers (it moved none; not committed)
+     - tree stage
+     - -0.016
+     - -0.019
+     - +0.050
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - release-l: ``make signoff`` from a clean clone with the far-leaf rule, release kit (SIGNOFF FAIL: port skew 0.511 ns; rule reverted)
+     - dbfdf66
+     - routed, ECO, extracted
+     - +0.436 (flow)
+     - 0
+     - +0.080 (flow)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - release-l-eco: kit-update ECO of release-l, updated kit (SIGNOFF FAIL: port skew 0.530 ns)
+     - dbfdf66
+     - kit-update ECO, extracted with the raised rules
+     - +0.055 (flow)
+     - 0
+     - +0.085 (flow)
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
 
 Records
 -------
@@ -630,3 +660,7 @@ Records
   failure rule, run release-k with both sign-offs from one clean ``make
   signoff``, and the cause of the tree stage's misjudged channel A trees
   with run trial-l.
+* `2026-12-28-release-l.rst <2026-12-28-release-l.rst>`_: the clock report's
+  latest registers, a tree-stage rule for leaves hung far from their
+  branch, and run release-l, whose both sign-offs failed port register skew
+  on a clock net that routing detoured; the rule was reverted.

@@ -103,25 +103,30 @@ steps along it.
 
 Open points:
 
-* Skew on `clk` is 1.02 ns at the slow corner (1.07 ns on the updated
-  kit) against the aim of 0.4 ns (release 1.2: 0.63 ns), and the flow adds
-  1,667 hold buffers (release 1.2: 1,643). The trees' means lie within
-  0.12 ns of each other on the extracted wires once the timing ECO has
-  balanced them. Two registers set 0.33 ns of the skew: the clock report's
-  list of the latest registers, run on run release-k's final database
-  after the release, shows `u_in_port.skid_settings[10]` and `[28]` 0.891
-  ns after the mean. They are the only registers on the ungated tree's
-  leaf `clknet_leaf_32_clk_regs` in the logic region's north-east, which
-  the tree builder hung on a branch buffer (`clkbuf_4_7_1_clk_regs`) 1.9 mm
-  to the south-west, with five long-wire repeaters between them (DEF),
-  while the other 34 `skid_settings` registers beside them hang on nearer
-  leaves and arrive within 0.1 ns of the mean (record
-  `runs/2026-12-28-release-k.rst`). The next latest are line
-  buffer capture flops in channel B (+0.52 to +0.56 ns), and the earliest
-  are input skid registers (-0.13 ns), so without the two the skew would
-  be 0.69 ns. The tree stage has no rule for a leaf hung far from its
-  registers. The registers on port paths sit 0.115 ns (0.121 ns) from the
-  mean, inside sign-off's 0.5 ns.
+* Skew on `clk` is 1.02 ns at the slow corner (1.07 ns on the updated kit)
+  against the aim of 0.4 ns (release 1.2: 0.63 ns), and the flow adds 1,667
+  hold buffers (release 1.2: 1,643). The trees' means lie within 0.12 ns of
+  each other on the extracted wires once the timing ECO has balanced them.
+  Two registers set 0.33 ns of the skew: the clock report's list of the
+  latest registers, run on run release-k's final database after the release,
+  shows `u_in_port.skid_settings[10]` and `[28]` 0.891 ns after the mean.
+  They are the only registers on the ungated tree's leaf
+  `clknet_leaf_32_clk_regs` in the logic region's north-east, which the tree
+  builder hung on a branch buffer (`clkbuf_4_7_1_clk_regs`) 1.9 mm to the
+  south-west, with five long-wire repeaters between them (DEF), while the
+  other 34 `skid_settings` registers beside them hang on nearer leaves and
+  arrive within 0.1 ns of the mean (record `runs/2026-12-28-release-k.rst`).
+  The next latest are line buffer capture flops in channel B (+0.52 to +0.56
+  ns), and the earliest are input skid registers (-0.13 ns), so without the
+  two the skew would be 0.69 ns. Run release-l (record
+  `runs/2026-12-28-release-l.rst`) added a tree-stage rule that moves such a
+  leaf to a nearer branch of its tree. Skew fell to 0.692 ns, but routing
+  detoured another clock net of the same tree (2,664 um of wire where
+  release-k's route of the same loads took 421 um), which left six input
+  port registers up to 0.511 ns after the mean, over sign-off's 0.5 ns. Both
+  sign-offs failed on that, and the rule was reverted; why the router took
+  the detour was not traced. In release 1.4 the registers on port paths sit
+  0.115 ns (0.121 ns) from the mean, inside sign-off's 0.5 ns.
 * The tree stage balances the trees on global routes with the platform's
   layer resistance, which is 1.4 to 5.8 times the extraction rules' (0.44
   ohm/um on Metal2 to Metal5, 20 ohm a cut). The channel A gates are fed by
