@@ -100,7 +100,10 @@ loads, the repeater (at 268, 767 um) and the branch buffer stand where
 they stood in release-k. In release-k that net's route lay within x 36 to
 269 um and y 735 to 887 um, 421 um of wire. In release-l the same net
 (``net32299``) is routed over 2,664 um, of which 1,266 um on Metal5, with a
-bounding box reaching x 807 um and y 1,311 um, and its delay put the two
+bounding box reaching x 807 um and y 1,311 um, although its six pins lie
+within x 30 to 268 um and y 733 to 885 um. The route guide that the finish
+carries (``6_eco.guide``) has the same loop, on Metal5 from x 439 to 806 um
+at y 842 um and from x 72 to 662 um at y 1,310 um. The detour put the two
 leaves about 0.33 ns later than in release-k, while the mean fell by
 0.07 ns. The routing stage's DEF already has that route, and the timing
 ECO kept it. A probe of the clock pins of both final databases in a work
