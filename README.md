@@ -45,6 +45,12 @@ report and scan enable timing on the kit-update ECO database with the
 updated kit's Liberty and that database's parasitics (record
 `runs/2026-12-28-release-j.rst`).
 
+Commits after ca76cce change documents, run records and the clock
+report's listing only; the RTL, constraints, flow, ECO scripts and sign-off
+configuration are release 1.4's, so `make signoff` rebuilds its databases.
+Run release-l tried a tree-stage rule that was reverted after both its
+sign-offs failed (record `runs/2026-12-28-release-l.rst`).
+
 The repository carries no tags; a release is named by its commit.
 
 | release | commit | run and record | sign-off |
