@@ -1,7 +1,12 @@
 # TopMetal2 check of a block GDS: $PYTHON_EXE scripts/check_topmetal2.py GDS [--top CELL], or klayout -zz -r scripts/check_topmetal2.py -rd gds=GDS
 
 import argparse
+import os
 import sys
+
+# klayout -r does not put the script's folder on the path
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gds_top import read_top  # noqa: E402
 
 try:
     import klayout.db as db
@@ -46,22 +51,7 @@ def tm2_br(topmetal2, inductor, dbu):
 
 
 def main(path, top_name):
-    layout = db.Layout()
-    try:
-        layout.read(path)
-    except Exception as error:
-        fail(f"cannot read {path}: {error}")
-    if top_name:
-        top = layout.cell(top_name)
-        if top is None:
-            fail(f"no cell {top_name} in {path}")
-    else:
-        tops = layout.top_cells()
-        if len(tops) != 1:
-            fail(f"{len(tops)} top cells in {path}, name one with --top")
-        top = tops[0]
-    if top.bbox().empty():
-        fail(f"{top.name} in {path} is empty")
+    layout, top = read_top(path, top_name, fail)
     dbu = layout.dbu
     print(f"{path}: cell {top.name}, {top.bbox().width() * dbu:.1f} x {top.bbox().height() * dbu:.1f} um")
 

@@ -88,6 +88,43 @@ def topmetal2_case(stage):
     return clean_code == 0 and code != 0 and counts == wanted, f"clean layout exit {clean_code}, bad layout {counts}"
 
 
+def macro_edge_case(stage):
+    # Two SRAMs that abut break NWell and Metal2 spacing between their own
+    # shapes; alone, or at the floorplan's gap, they break nothing.
+    layouts = WORK / "macro_edge"
+    drawn = subprocess.run([KLAYOUT_PYTHON, str(Path(__file__).parent / "macro_edge_layout.py"), str(layouts)],
+                           stdout=subprocess.PIPE, text=True, check=True)
+    gap = drawn.stdout.strip()
+    check = str(ROOT / "scripts/macro_edge_drc.py")
+    results = {}
+    for name in ("lone", "abutted", "stacked"):
+        code, output = run([KLAYOUT_PYTHON, check, str(layouts / f"{name}.gds"), "--out", str(layouts / name),
+                            "--jobs", "3", "--threads", "2"], WORK / f"macro_edge_{name}.log")
+        rules = set(re.findall(r"^  (\S+): \d+ at", output, re.M))
+        results[name] = (code, rules)
+    bad_code, bad_rules = results["abutted"]
+    rejected = (results["lone"][0] == 0 and results["stacked"][0] == 0 and bad_code != 0
+                and {"NW.b", "M2.b"} <= bad_rules)
+    return rejected, (f"lone exit {results['lone'][0]}, abutted exit {bad_code} with {sorted(bad_rules)}, "
+                      f"{gap} um apart exit {results['stacked'][0]}")
+
+
+def antenna_case(stage):
+    # An SRAM input with a long Metal2 wire and no diode; a short wire passes.
+    layouts = WORK / "antenna"
+    subprocess.run([KLAYOUT_PYTHON, str(Path(__file__).parent / "antenna_layout.py"), str(layouts)], check=True)
+    check = str(ROOT / "scripts/antenna_strict.py")
+    results = {}
+    for name in ("clean", "bad"):
+        code, output = run([KLAYOUT_PYTHON, check, str(layouts / f"{name}.gds"), "--out", str(layouts / name),
+                            "--threads", "4"], WORK / f"antenna_{name}.log")
+        results[name] = (code, re.findall(r"^  failing: (Ant\.b_Metal2) ratio ([0-9.]+)", output, re.M))
+    clean_code, _ = results["clean"]
+    bad_code, bad_found = results["bad"]
+    return clean_code == 0 and bad_code != 0 and len(bad_found) == 1, \
+        f"clean layout exit {clean_code}, bad layout exit {bad_code} with {bad_found}"
+
+
 def kit_update_case(stage):
     # The kit update given its own output as the installed kit
     first = WORK / "kit"
@@ -160,8 +197,9 @@ def unconstrained_case(stage):
 
 CASES = {"scan": scan_case, "reset": reset_case, "topmetal2": topmetal2_case,
          "kit_update": kit_update_case, "instance_report": instance_report_case,
-         "scan_enable": scan_enable_case, "unconstrained": unconstrained_case}
-STAGELESS = {"topmetal2", "kit_update", "unconstrained"}
+         "scan_enable": scan_enable_case, "unconstrained": unconstrained_case,
+         "macro_edge": macro_edge_case, "antenna": antenna_case}
+STAGELESS = {"topmetal2", "kit_update", "unconstrained", "macro_edge", "antenna"}
 
 
 def main():
