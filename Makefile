@@ -74,8 +74,8 @@ INPUTS_2_floorplan := $(FLOW)/floorplan.tcl $(FLOW)/$(DESIGN)/floorplan.tcl $(SE
 INPUTS_3_pdn := $(FLOW)/pdn.tcl $(SETTINGS_3_pdn) $(OPENROAD_INPUTS)
 INPUTS_4_place := $(FLOW)/place.tcl $(FLOW)/scan.tcl $(FLOW)/checks.tcl $(FLOW)/endpoints.tcl $(SETTINGS_4_place) $(OPENROAD_INPUTS)
 INPUTS_5_cts := $(FLOW)/cts.tcl $(FLOW)/clock_balance.tcl $(FLOW)/port_clock.tcl $(FLOW)/$(DESIGN)/clock.tcl $(SETTINGS_5_cts) $(OPENROAD_INPUTS)
-INPUTS_6_route := $(FLOW)/route.tcl $(SETTINGS_6_route) $(OPENROAD_INPUTS)
-INPUTS_6_eco := $(FLOW)/eco.tcl $(FLOW)/clock_balance.tcl $(FLOW)/limit_misses.tcl $(SETTINGS_6_eco) $(OPENROAD_INPUTS)
+INPUTS_6_route := $(FLOW)/route.tcl $(FLOW)/macro_diodes.tcl $(SETTINGS_6_route) $(OPENROAD_INPUTS)
+INPUTS_6_eco := $(FLOW)/eco.tcl $(FLOW)/macro_diodes.tcl $(FLOW)/clock_balance.tcl $(FLOW)/limit_misses.tcl $(SETTINGS_6_eco) $(OPENROAD_INPUTS)
 INPUTS_7_finish := $(FLOW)/finish.tcl $(FLOW)/stream.py $(SETTINGS_7_finish) $(OPENROAD_INPUTS)
 
 ENVIRONMENT_1_synth = DESIGN=$(DESIGN) LOOKAHEAD=$(LOOKAHEAD) $(shell $(YOSYS) -V)
@@ -170,6 +170,8 @@ signoff_release_kit:
 	@# The starting utilization applies to the placed design. Sign-off checks the final layers.
 	$(call check,check_floorplan,python3 scripts/check_floorplan.py $(BUILD)/4_place.def --top-layer $(TOP_LAYER) --floorplan-report $(BUILD)/reports/floorplan.txt)
 	$(call check,bad_inputs,python3 tests/cases/bad_inputs.py --stage $(BUILD)/7_finish)
+	$(call check,macro_edge_drc,$(MAKE) macro_edge_drc)
+	$(call check,antenna_strict,$(MAKE) antenna_strict)
 
 signoff_kit_update:
 	$(call check,kit_update,$(MAKE) kit_update)
@@ -185,8 +187,31 @@ signoff_kit_update:
 	$(call check,eco_scan_shift_sim,python3 scripts/scan_shift_sim.py $(BUILD_ECO)/7_finish.v --odb $(BUILD_ECO)/7_finish.odb --report $(BUILD)/reports/scan_chains.txt --jobs 4)
 	$(call check,eco_reset_x_sim,python3 scripts/reset_x_sim.py $(BUILD_ECO)/7_finish.v)
 	$(call check,eco_check_topmetal2,python3 scripts/check_topmetal2.py $(BUILD_ECO)/7_finish.gds)
+	$(call check,eco_macro_edge_drc,$(MAKE) macro_edge_drc BUILD=$(BUILD_ECO))
+	$(call check,eco_antenna_strict,$(MAKE) antenna_strict BUILD=$(BUILD_ECO))
 	$(call check,eco_clock_report,FLOW_HOME=$(KIT_FLOW_HOME) ODB=$(BUILD_ECO)/7_finish.odb SPEF=$(BUILD_ECO)/7_finish_CORNER.spef SDC=constraints/$(DESIGN)_func.sdc OUT=$(BUILD_ECO)/reports/clock_report.txt $(OPENROAD_RUN) scripts/clock_report.tcl)
 	$(call check,eco_scan_enable_timing,FLOW_HOME=$(KIT_FLOW_HOME) ODB=$(BUILD_ECO)/7_finish.odb SPEF=$(BUILD_ECO)/7_finish_CORNER.spef OUT=$(BUILD_ECO)/reports/scan_enable_timing.txt $(OPENROAD_RUN) scripts/scan_enable_timing.tcl)
+
+# Layout checks that sign-off's decks leave to the project (see the README,
+# Checks): the kit's main and extra DRC rules on the bands round the SRAMs,
+# whose own shapes sign-off does not read, and the kit's antenna deck with a
+# diode counted only from the metal that joins it. The DRC runner starts
+# DRC_JOBS KLayouts side by side, each of DRC_THREADS threads; the antenna
+# deck runs on ANTENNA_THREADS.
+DRC_JOBS ?= 3
+PYTHON_EXE ?= python3
+DRC_THREADS ?= 2
+ANTENNA_THREADS ?= 4
+
+.PHONY: macro_edge_drc antenna_strict
+
+macro_edge_drc:
+	$(PYTHON_EXE) scripts/macro_edge_drc.py $(BUILD)/7_finish.gds --jobs $(DRC_JOBS) --threads $(DRC_THREADS) --out $(BUILD)/checks/macro_edge \
+	  | tee $(BUILD)/reports/macro_edge_drc.txt
+
+antenna_strict:
+	$(PYTHON_EXE) scripts/antenna_strict.py $(BUILD)/7_finish.gds --threads $(ANTENNA_THREADS) --out $(BUILD)/checks/antenna \
+	  | tee $(BUILD)/reports/antenna_strict.txt
 
 # The release bars on both sign-offs, on the build that make signoff left
 release:

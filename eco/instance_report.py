@@ -134,7 +134,7 @@ def main():
         lines.append(f"{'banned cell replaced':<30} {count:>7}  {master} -> {now}")
     for (master, now), count in sorted(resized.items()):
         lines.append(f"{'resized':<30} {count:>7}  {master} -> {now}")
-    for cause in ("slew", "capacitance", "setup", "hold", "antenna", "unrecorded"):
+    for cause in ("slew", "capacitance", "setup", "hold", "diode", "antenna", "unrecorded"):
         masters = {master: count for (found, master), count in added.items() if found == cause}
         if masters:
             detail = ", ".join(f"{count} {master}" for master, count in sorted(masters.items()))

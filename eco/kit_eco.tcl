@@ -122,6 +122,12 @@ size_worst_paths $kit_setup_margin $kit_sizing_changes
 repair_timing -hold -hold_margin $kit_hold_margin
 record_new hold
 
+# A repair buffer in front of an SRAM pin, or after an SRAM output, takes the
+# pin onto a new net, which gets its own diode.
+source $flow_dir/macro_diodes.tcl
+macro_diodes kit_diode
+record_new diode
+
 # Resized and removed cells
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -155,7 +161,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+global_connect
 check_placement -verbose
+check_macro_diodes
 
 # A net whose pins changed, or whose cells moved or changed master, loses its
 # detailed wires and is routed again.

@@ -99,6 +99,11 @@ repair_limit_misses eco_ $port_buffer $eco_limit_repair_margin_percent $macro_bu
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# A repair buffer in front of an SRAM pin, or after an SRAM output, takes the
+# pin onto a new net, which gets its own diode.
+source $flow_dir/macro_diodes.tcl
+macro_diodes eco_diode
+
 # Only new and resized cells move. Everything else is locked for the
 # legaliser and released afterwards.
 step "placement"
@@ -114,7 +119,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+global_connect
 check_placement -verbose
+check_macro_diodes
 
 # A net whose pins changed, or whose cells moved, loses its detailed wires
 # and is routed again.

@@ -28,8 +28,19 @@ repair_timing -hold -hold_margin $hold_margin
 # keeps a margin for that.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+step "SRAM diodes"
+source $flow_dir/macro_diodes.tcl
+macro_diodes
 detailed_placement
+# Legalisation can take a diode out of reach of its pin: such a pin gets
+# another.
+if {[macro_diodes]} {
+  detailed_placement
+}
+global_connect
 check_placement -verbose
+check_macro_diodes
 global_route -resistance_aware -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
 step "antennas"

@@ -26,17 +26,18 @@ set sram_width [ord::dbu_to_microns [$sram_master_db getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master_db getHeight]]
 
 # Rows, north to south. The pins lie on the bottom edge in R0, and MX turns
-# them north. Rows 2 and 3 stand back to back, and the other rows face each
-# other across channels A (rows 1, 2), B (rows 3, 4) and C (rows 4, 5).
-# Channel C has the height set for it, and A and B share the rest.
-set channel [expr {($core_y1 - $core_y0 - 5 * $sram_height - $channel_c) / 2.0}]
+# them north. Rows 2 and 3 stand back to back, macro_stack_gap apart, and
+# the other rows face each other across channels A (rows 1, 2), B (rows 3,
+# 4) and C (rows 4, 5). Channel C has the height set for it, and A and B
+# share the rest.
+set channel [expr {($core_y1 - $core_y0 - 5 * $sram_height - $channel_c - $macro_stack_gap) / 2.0}]
 if {min($channel, $channel_c) < $min_channel} {
   error [format "channels of %.1f and %.1f um, below %.1f" $channel $channel_c $min_channel]
 }
 set row_y(vs) $core_y0
 set row_y(lb3) [snap [expr {$row_y(vs) + $sram_height + $channel_c}] $core_y0 $row_height]
 set row_y(lb2) [snap [expr {$row_y(lb3) + $sram_height + $channel}] $core_y0 $row_height]
-set row_y(lb1) [expr {$row_y(lb2) + $sram_height}]
+set row_y(lb1) [expr {$row_y(lb2) + $sram_height + $macro_stack_gap}]
 set row_y(lb0) [expr {$core_y1 - $sram_height}]
 set row_orient [dict create lb0 R0 lb1 MX lb2 R0 lb3 MX vs MX]
 

@@ -25,6 +25,12 @@ set macro_keepout 40.0
 # The SRAM's n-well reaches close to its west and east edges, and a cell row
 # 2 um away broke the kit's 1.8 um p-well rule between wells (NW.b1).
 set macro_halo 4.0
+# Two SRAMs that abut broke the kit's NWell and Metal2 space rules (NW.b,
+# M2.b) between their own shapes, which reach their north edges. A pair 1
+# and 2 um apart passed the kit's main and extra rules in the macro edge
+# check (scripts/macro_edge_drc.py); the gap lies inside both halos, so no
+# cell is placed in it.
+set macro_stack_gap 2.0
 set min_channel 120.0
 set channel_density 0.6
 # Channel C carries one row's read bus and keeps release 1.0's height;
