@@ -150,14 +150,14 @@ define check
 	$(2) || echo "$(1)" >> $(FAILURES)
 endef
 
-.PHONY: signoff signoff_release_kit signoff_kit_update release
+.PHONY: signoff signoff_release_kit signoff_kit_update signoff_eco_checks layout_checks eco_layout_checks release
 
 signoff:
 	$(MAKE) clean
 	rm -rf $(BUILD_ECO) $(KIT_UPDATE) $(HANDOFF) build/checks
 	$(MAKE) finish
 	@rm -f $(FAILURES)
-	$(MAKE) signoff_release_kit & $(MAKE) signoff_kit_update & wait
+	$(MAKE) signoff_release_kit & $(MAKE) signoff_kit_update & $(MAKE) layout_checks & wait
 	@if [ -s $(FAILURES) ]; then echo "failed: $$(tr '\n' ' ' < $(FAILURES))"; exit 1; fi
 
 signoff_release_kit:
@@ -170,8 +170,15 @@ signoff_release_kit:
 	@# The starting utilization applies to the placed design. Sign-off checks the final layers.
 	$(call check,check_floorplan,python3 scripts/check_floorplan.py $(BUILD)/4_place.def --top-layer $(TOP_LAYER) --floorplan-report $(BUILD)/reports/floorplan.txt)
 	$(call check,bad_inputs,python3 tests/cases/bad_inputs.py --stage $(BUILD)/7_finish)
+
+# The layout checks take half an hour or more, so they run beside the sign-offs.
+layout_checks:
 	$(call check,macro_edge_drc,$(MAKE) macro_edge_drc)
 	$(call check,antenna_strict,$(MAKE) antenna_strict)
+
+eco_layout_checks:
+	$(call check,eco_macro_edge_drc,$(MAKE) macro_edge_drc BUILD=$(BUILD_ECO))
+	$(call check,eco_antenna_strict,$(MAKE) antenna_strict BUILD=$(BUILD_ECO))
 
 signoff_kit_update:
 	$(call check,kit_update,$(MAKE) kit_update)
@@ -181,19 +188,20 @@ signoff_kit_update:
 	$(call check,eco_except,$(MAKE) eco_except)
 	$(call check,handoff,$(MAKE) handoff)
 	$(call check,handoff_commit,$(MAKE) handoff_commit)
+	$(MAKE) signoff_eco_checks & $(MAKE) eco_layout_checks & wait
+
+signoff_eco_checks:
 	$(call check,signoff_eco,signoff run signoff/$(DESIGN)_eco.toml --record --out build/signoff/$(DESIGN)_eco -j $(SIGNOFF_THREADS))
 	$(call check,instance_report,$(MAKE) instance_report)
 	@# The ECO keeps the chains, so the release database's chain report serves.
 	$(call check,eco_scan_shift_sim,python3 scripts/scan_shift_sim.py $(BUILD_ECO)/7_finish.v --odb $(BUILD_ECO)/7_finish.odb --report $(BUILD)/reports/scan_chains.txt --jobs 4)
 	$(call check,eco_reset_x_sim,python3 scripts/reset_x_sim.py $(BUILD_ECO)/7_finish.v)
 	$(call check,eco_check_topmetal2,python3 scripts/check_topmetal2.py $(BUILD_ECO)/7_finish.gds)
-	$(call check,eco_macro_edge_drc,$(MAKE) macro_edge_drc BUILD=$(BUILD_ECO))
-	$(call check,eco_antenna_strict,$(MAKE) antenna_strict BUILD=$(BUILD_ECO))
 	$(call check,eco_clock_report,FLOW_HOME=$(KIT_FLOW_HOME) ODB=$(BUILD_ECO)/7_finish.odb SPEF=$(BUILD_ECO)/7_finish_CORNER.spef SDC=constraints/$(DESIGN)_func.sdc OUT=$(BUILD_ECO)/reports/clock_report.txt $(OPENROAD_RUN) scripts/clock_report.tcl)
 	$(call check,eco_scan_enable_timing,FLOW_HOME=$(KIT_FLOW_HOME) ODB=$(BUILD_ECO)/7_finish.odb SPEF=$(BUILD_ECO)/7_finish_CORNER.spef OUT=$(BUILD_ECO)/reports/scan_enable_timing.txt $(OPENROAD_RUN) scripts/scan_enable_timing.tcl)
 
-# Layout checks that sign-off's decks leave to the project (see the README,
-# Checks): the kit's main and extra DRC rules on the bands round the SRAMs,
+# Layout checks that sign-off's decks leave to the project (README,
+# Commands): the kit's main and extra DRC rules on the bands round the SRAMs,
 # whose own shapes sign-off does not read, and the kit's antenna deck with a
 # diode counted only from the metal that joins it. The DRC runner starts
 # DRC_JOBS KLayouts side by side, each of DRC_THREADS threads; the antenna
