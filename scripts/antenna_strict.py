@@ -118,14 +118,15 @@ def main():
     parser.add_argument("--reuse", action="store_true", help="read the report of an earlier run in --out")
     args = parser.parse_args()
 
-    out = Path(args.out)
+    # KLayout takes a relative report path from the deck's folder.
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     report = out / "antenna_strict.lyrdb"
     if not args.reuse:
         deck = strict_deck(out)
         report.unlink(missing_ok=True)
         log = out / "antenna_strict.log"
-        command = [os.environ.get("KLAYOUT", "klayout"), "-b", "-r", str(deck), "-rd", f"input={args.gds}",
+        command = [os.environ.get("KLAYOUT", "klayout"), "-b", "-r", str(deck), "-rd", f"input={Path(args.gds).resolve()}",
                    "-rd", f"topcell={args.top}", "-rd", f"report={report}", "-rd", f"threads={args.threads}",
                    "-rd", "run_mode=deep"]
         with open(log, "w") as handle:
