@@ -140,6 +140,28 @@ TopMetal1 and TopMetal2 (AFil.g, M1.j to M5.j, TM1.c, TM2.c) and the 800 um
 window minimum of Metal1 to Metal5 (M1Fil.h to M5Fil.h), which is what the
 chip's fill must make up. The Activ window minimum (AFil.g2) holds.
 
+SRAM edges and antennas
+-----------------------
+
+The block's sign-off reads the kit's SRAMs as black boxes: its DRC checks
+spacing to their pins and obstructions, and its antenna check reads their
+pins from the LEF. Two checks of the project stand in for what that leaves
+out, on the GDS of both databases (README, Commands). The first cuts a
+band from 6 um outside to 3 um inside every SRAM edge out of the flattened
+GDS and runs the kit's main and extra DRC rules on it. The second runs the
+kit's antenna deck with a diode counted only from the metal that joins it,
+which also counts the SRAM's own wire: the kit's SRAM has up to 16.4 um2
+of Metal2 on an input of 0.20 um2 of gate (its LEF), 41% of the limit of
+200.
+
+Line buffers 1 and 2 stand back to back 2 um apart, since their own NWell
+and Metal2 reach their north edges and broke NW.b and M2.b where the two
+outlines touched. Every SRAM input, and every cell input that an SRAM
+output drives, has an ``sg13g2_antennanp`` of its own on its net within
+40 um. The chip's full DRC reads the SRAMs' shapes with the block's and
+should find nothing of either kind; a chip-level cell or wire placed
+against the block's edge is outside these checks.
+
 Kit update
 ----------
 

@@ -631,6 +631,16 @@ purpose.
      - 0
      - 1,127,642
      - 64,799
+   * - release-n: SRAM rows 2 um apart and a diode at every SRAM gate, release kit (SIGNOFF PASS; skew 0.922 ns; SRAM edge DRC and strict antenna checks pass)
+     - db540a9
+     - routed, ECO, extracted
+     - +0.451
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - 1,139,790
+     - 68,391
 
 Records
 -------
@@ -688,3 +698,7 @@ Records
   the global router's congestion iterations send round the macro rows,
   resistance-aware global routing with the far-leaf rule, and run
   release-m, whose both sign-offs pass with skew 0.582 ns.
+* `2026-12-29-release-n.rst <2026-12-29-release-n.rst>`_: the NWell and
+  Metal2 faults between back-to-back SRAMs and the antenna faults at SRAM
+  pins that sign-off does not see, the gap and the diodes, the two layout
+  checks that stand in, and run release-n.

@@ -15,40 +15,35 @@ routed database.
 
 ## Status
 
-**Release 1.5 is commit e6e3cb7**: the files that its sign-off run
-generated, on commit 1688ec6 (run release-m, record
-`runs/2026-12-28-release-m.rst`). `make signoff THREADS=12` ran once, from
-a clean clone of 1688ec6 with an empty build folder. The release kit's
-sign-off ended `SIGNOFF PASS` with 28 checks passed, and the kit update's
-`SIGNOFF PASS` with 30; the clone had no locked limits beside it, so the
-`lock` check was not applicable in that run. The project's own checks
-passed on both databases, `make kit_margin` included, and
-`signoff/pending` is empty. At e6e3cb7 `make release`, run on that build,
-ended `SIGNOFF PASS` on the release kit (30 passed, `lock` and `record`
-included) and on the updated kit (32 passed).
+**Run release-n** (record `runs/2026-12-29-release-n.rst`) is the block
+with the SRAM layout fixes; it is not a release yet. Release 1.5's GDS
+broke the kit's NW.b and M2.b rules where line buffers 1 and 2 stood back
+to back, and the antenna ratio on five SRAM address nets (240 to 279
+against 200), none of which sign-off sees: its DRC reads the kit's SRAMs
+as black boxes, and its antenna check, like the router's, reads their
+pins from the LEF. What changed:
 
-Against release 1.4 the RTL is unchanged, and synthesis and placement gave
-release 1.4's netlist and placement again. What differs:
+* The floorplan leaves 2 um between line buffers 1 and 2
+  (`macro_stack_gap`), inside both halos.
+* Every SRAM input, and every cell input that an SRAM output drives, has
+  an antenna diode of its own on its net within 40 um (3,424 pins,
+  `flow/macro_diodes.tcl`); both ECO stages give one to each pin that a
+  repair buffer moves onto a new net.
+* Two project checks stand in for what sign-off leaves out, on both GDS
+  (`make macro_edge_drc`, `make antenna_strict`; Commands): the kit's main
+  and extra DRC rules on bands round every SRAM, and the kit's antenna
+  deck with a diode counted only from the metal that joins it. Both were
+  seen to fail on bad inputs.
 
-* Every global route of the flow and of the kit-update ECO is
-  resistance-aware. The plain router sent clock nets whose pins lie in one
-  channel or the west strip on loops of over 2 mm round the macro rows,
-  which clocked their registers late. Skew on `clk` at the slow corner
-  falls from 1.020 to 0.582 ns, and the mean clock arrival from 3.41 to
-  3.20 ns.
-* The tree stage moves a register leaf hung more than 800 um from its
-  branch buffer to a nearer branch of its tree (run release-l's rule,
-  whose sign-offs failed there on a detoured clock net).
-* The bench times the rise of `in_ready` after a flush or an early start
-  of frame (*Diver-DBN interface*, Input stream) and has a `rises` test.
-  The interface now says that a stall can delay that rise by one counted
-  clock. These bench commits came after the run's commit, so the bench,
-  coverage and mutant checks of `make release` are the ones that ran
-  them; the flow's inputs are the run's.
-
-Commits after e6e3cb7 change the README, run records and integration
-notes only, so `make signoff` at any of them rebuilds release 1.5's
-databases.
+`make finish THREADS=12` ran on commit db540a9, then the three sign-off
+jobs of `make signoff`. The release kit's sign-off ended `SIGNOFF PASS`
+with 29 checks passed (`lock` included), and the project's own checks
+passed on the release kit's database: `make macro_edge_drc` found no
+marker, and `make antenna_strict` none over 220 (two logic nets stand at
+202.5 and 200.2) after a rerun, since its first run ended without a
+report on a path fault fixed in a53f050. The kit-update ECO (+0.084 ns before its repair, +0.199 ns after by the
+flow's timing) was done, and its sign-off was still running when this
+was written; `make macro_edge_drc` found no marker on the ECO's GDS.
 
 The repository carries no tags; a release is named by its commit.
 
@@ -62,55 +57,75 @@ The repository carries no tags; a release is named by its commit.
 | 1.1 | 4a4f840 | release-f, `runs/2026-12-27-release-f.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32) |
 | 1.0 | f6ba76a | release-d, `runs/2026-12-26-release-d.rst` | release kit PASS (29), updated kit PASS (31); `make release` PASS (30, 32); the first outline, at 57.2% starting utilization |
 
+Releases 1.0 to 1.5 share the floorplan with line buffers 1 and 2 back to
+back and have no diodes at the SRAM pins, so their GDS breaks NW.b, M2.b
+and the antenna ratio as described above, which their sign-offs did not
+see.
+
 ## Targets and results
 
 The block is one level, so its own timing is its flat timing. Figures are
-from sign-off's reports of run release-m: the release kit's sign-off, and
-the kit-update ECO's sign-off of the same database on the updated kit.
-Slack is in ns; the record gives release 1.4's figures beside them.
+from sign-off's reports of run release-n: the release kit's sign-off, and
+the kit-update ECO's sign-off of the same database on the updated kit,
+with the project's two SRAM layout checks. Slack is in ns; the record
+gives release 1.5's figures beside them.
 
 | target | limit | release kit | updated kit (ECO) |
 |---|---|---|---|
-| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.358 ns setup | +0.102 ns setup |
-| hold, every corner and mode | 0.05 ns uncertainty | +0.106 ns (fast corner) | +0.126 ns (fast corner) |
-| port registers near the mean clock arrival | 0.5 ns | 0.085 ns | 0.097 ns |
-| clock slew | 150 ps at typical | 45 ps | 49 ps |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits, fanout 8; every net 5% inside (the ECO stages' check) | met; worst slew 0.5436 ns of 0.5952 on an SRAM address pin (8.7% inside), worst SRAM output load 45.1 fF of 64 | met; worst slew 0.5518 ns of 0.5952 on an SRAM address pin (7.3% inside), worst SRAM output load 50.3 fF of 64 |
-| netlist against RTL (`rtl`) | every register and output matched | 7,787 registers, all 110 outputs and 3,120 SRAM inputs matched | all matched |
+| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.451 ns setup | sign-off not finished |
+| hold, every corner and mode | 0.05 ns uncertainty | +0.130 ns (fast corner) | sign-off not finished |
+| port registers near the mean clock arrival | 0.5 ns | 0.140 ns | sign-off not finished |
+| clock slew | 150 ps at typical | 48 ps | sign-off not finished |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits, fanout 8; every net 5% inside (the ECO stages' check) | met; worst slew 0.5459 ns of 0.5952 on an SRAM address pin (8.3% inside), worst SRAM output load 44.8 fF of 64 | sign-off not finished |
+| netlist against RTL (`rtl`) | every register and output matched | 7,787 registers, all 110 outputs and 3,120 SRAM inputs matched | sign-off not finished |
 | throughput | at least 236 Mpixel/s | 236.13 Mpixel/s (bench `workload`) | same RTL |
 | latency | at most 4 lines + 40 clocks, fixed | 4 lines + 40 clocks, spread 0 | same RTL |
-| size | about 30,000 cells (locked limit 60,000); planned about 47,000 logic cells with the seam rule and the late start (design plan) | 48,448 logic cells synthesized, 64,780 placed | 64,799 placed |
-| outline | 3:2, 53% starting utilization within one point (die 4,495,000 to 4,667,000 um2) | 2,619.84 x 1,746.36 um (4,575,184 um2), as release 1.1; starting 53.8%, placed 55.7%, final 58.7% | unchanged (frozen check) |
-| layers | signals Metal2 to Metal5, supplies on TopMetal1, nothing on TopMetal2 | met | met |
-| static IR drop | 3% per rail | 0.11% | 0.11% |
-| power | none set | 126.4 mW at typical on `workload` | 127.5 mW |
-| DRC and LVS | clean | 0 DRC, LVS clean | 0 DRC, LVS clean |
-| banned cells | none after the kit update | not applicable | 0 left; 1,615 instances changed (1,561 replaced, 35 sized, 18 buffers for slew, 1 for hold), 957 start cells moved, 4,028 nets rerouted by the ECO stage's count, 4,432 by sign-off's (the router also moved wires of nets that the stage did not touch) |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| size | about 30,000 cells (locked limit 60,000); planned about 47,000 logic cells with the seam rule and the late start (design plan) | 48,448 logic cells synthesized, 68,391 placed with 3,537 antenna diodes | sign-off not finished |
+| outline | 3:2, 53% starting utilization within one point (die 4,495,000 to 4,667,000 um2) | 2,619.84 x 1,746.36 um (4,575,184 um2), as release 1.1; starting 53.8%, final 59.1% | unchanged (frozen check) |
+| layers | signals Metal2 to Metal5, supplies on TopMetal1, nothing on TopMetal2 | met | sign-off not finished |
+| static IR drop | 3% per rail | 0.12% | sign-off not finished |
+| power | none set | 126.6 mW at typical on `workload` | sign-off not finished |
+| DRC and LVS | clean | 0 DRC, LVS clean | sign-off not finished |
+| kit DRC rules round the SRAMs (`make macro_edge_drc`, not in sign-off) | no marker | none | sign-off not finished |
+| antenna ratio with SRAM metal and gates (`make antenna_strict`, not in sign-off) | 200, up to 220 may stand for this count | 0 over 220; 2 nets at 202.5 and 200.2 | sign-off not finished |
+| banned cells | none after the kit update | not applicable | sign-off not finished |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS` | sign-off not finished |
 
 The starting utilization is the floorplan stage's (cells, scan growth, ties
-and macros over the core), placed is after placement, and final is
-sign-off's after the tree, repair and routing. By the project's clock report
-on the release kit's final database, skew on `clk` is 0.582, 0.373 and
-0.269 ns at the slow, typical and fast corners (release 1.4: 1.020, 0.677
-and 0.480), with mean arrivals of 3.20, 2.04 and 1.41 ns; the flow added
-1,478 hold buffers (release 1.4: 1,667). With the kit's cells and the
-raised wire capacitance alone (`make kit_margin`), the worst setup at the
-slow corner is +0.082 ns on a seam ramp path (a loss of 0.276 ns). With
-the banned cells swapped as well, the worst is +0.038 ns before the
-kit-update ECO, which ends at +0.102 ns on a horizontal ramp path.
+and macros over the core), and final is sign-off's after the tree, repair
+and routing. By the project's clock report on the release kit's final
+database, skew on `clk` is 0.922, 0.581 and 0.392 ns at the slow, typical
+and fast corners (release 1.5: 0.582, 0.373 and 0.269), with mean arrivals
+of 3.12, 2.00 and 1.39 ns. With the kit's cells and the raised wire
+capacitance alone (`make kit_margin`), the worst setup at the slow corner
+is +0.099 ns (a loss of 0.352 ns). With the banned cells swapped as well,
+the worst is +0.084 ns before the kit-update ECO, which ends at +0.199 ns
+by the flow's own timing.
 
 Open points:
 
-* Skew on `clk` is 0.582 ns at the slow corner (0.600 ns on the updated
-  kit) against the aim of 0.4 ns. The two flops of the core reset
-  synchroniser set 0.18 ns of it: they sit on the south edge on leaf
-  `clknet_leaf_68_clk_regs`, 1.3 mm from its branch buffer, and the
-  tree stage's far-leaf rule finds no branch of `clk` near them with room,
-  so they arrive 0.416 ns after the mean. Without them the skew would be
-  0.403 ns. The next latest are line buffer capture flops on outlier
-  buffers (+0.21 to +0.24 ns), the earliest the settings receivers of the
-  clock domain crossing (-0.17 ns) (record `runs/2026-12-28-release-m.rst`).
+* Sign-off does not judge the kit's SRAMs' own shapes against their
+  neighbours, nor the antenna ratio with the SRAMs' metal and gates (see
+  Status); `make macro_edge_drc` and `make antenna_strict` stand in, and
+  nothing in `signoff/pending` names them, since no sign-off item fails.
+  The edge check counts no marker within 1 um of a band's cut edges, which
+  are cut artefacts (99,094 on the release kit's GDS); a fault that only
+  shows across such a line would be missed. Its bands reach 6 um outside
+  the SRAMs, so a spacing rule longer than that is not judged there.
+* `make antenna_strict` lets a ratio up to 220 stand. On the release kit's
+  GDS of run release-n two nets of the logic stand: the input of
+  `hold34725` (`u_filter.u_vrun.end_delta_window[475]`) at 202.5 and the
+  input of `fanout31892` at 200.2, both on Metal4; the router's check,
+  which reads the cells' LEF values, passed them.
+* Skew on `clk` is 0.922 ns at the slow corner in run release-n, against
+  the aim of 0.4 ns and release 1.5's 0.582 ns. The two flops of the core
+  reset synchroniser, on leaf `clknet_leaf_70_clk_regs` on the south edge,
+  arrive 0.685 ns after the mean (release 1.5: 0.416 ns on leaf 68), and
+  input port skid registers on leaf 16 0.468 ns after it; the earliest are
+  settings receivers of the input port (-0.237 ns). Only the floorplan's
+  2 um gap, which moved channels A and B by 1 um each, changed ahead of the
+  tree stage, so placement and the tree differ from release 1.5's; why
+  those leaves came out later was not traced in this run.
   Why the global router's resistance-aware mode avoids the loops round the
   macro rows was not traced in the router, and four clock nets still route
   330 to 680 um over their pins' span on release 1.4's tree database.
@@ -241,7 +256,7 @@ with every run.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the block's setup, floorplan and clock files, and its settings by stage |
 | `eco/` | the kit update, its ECO stage on the routed database with its setup sizing, and the ECO's instance report |
 | `handoff/` | the hand-off text views of the ECO database (LEF, Liberty, SDC, instance report), written by `make handoff_commit` |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, reset X, clocks, scan enable timing, TopMetal2, hand-off views) |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, reset X, clocks, scan enable timing, TopMetal2, the kit's DRC rules round the SRAMs, the kit's antenna deck with diodes counted from the metal that joins them, hand-off views) |
 | `signoff/` | sign-off configurations for the release kit and the kit update, locked limits and the list of open items |
 | `runs/` | table of runs, a record of each run that decided something, and the figures of the last whole sign-off run (`signoff.csv`) |
 
@@ -262,6 +277,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, the IHP SG13G2 PDK in
 | `make release` | `signoff run --release` on both configurations |
 | `make kit_update`, `make kit_margin`, `make kit_eco`, `make instance_report` | the updated kit under `build/kit_update/`, the routed database timed with the raised capacitance, the ECO under `build/diver_dbn_eco/`, and the count of what it changed |
 | `make handoff`, `make handoff_commit`, `make handoff_sums` | the hand-off views of the ECO database under `build/handoff/`, their text views copied into `handoff/`, and the size and SHA-256 of the large views |
+| `make macro_edge_drc`, `make antenna_strict` (`BUILD=build/diver_dbn_eco` for the ECO) | the kit's main and extra DRC rules on bands round the SRAMs, cut out of the final GDS, and the kit's antenna deck with a diode counted only from the metal that joins it; both run in `make signoff` on both GDS |
 | `make picture STAGE=6_route` | a PNG of a stage's layout |
 | `make model` | the model's tests |
 | `python3 tests/gen_cases.py` | regenerate the test vectors from the model |
