@@ -125,8 +125,11 @@ only ``antenna_strict``, the first run above.
 The kit-update ECO replaced 843 ``sg13g2_nand2b_1`` and 712
 ``sg13g2_nor2b_1``, resized 38 cells and added 15 slew buffers and 8
 diodes (``build/diver_dbn_eco/instance_report.txt``); the flow read its
-setup at +0.084 ns before repair and +0.199 ns after. Its sign-off was
-still running when this record was written.
+setup at +0.084 ns before repair and +0.199 ns after. On its GDS ``make
+macro_edge_drc`` counted no marker (99,128 at the bands' cut edges) and
+``make antenna_strict`` none over 220, with the same two logic nets
+standing at 202.5 and 200.2. Its sign-off was still running when this
+record was written.
 
 What this leaves open
 ---------------------

@@ -43,7 +43,8 @@ marker, and `make antenna_strict` none over 220 (two logic nets stand at
 202.5 and 200.2) after a rerun, since its first run ended without a
 report on a path fault fixed in a53f050. The kit-update ECO (+0.084 ns before its repair, +0.199 ns after by the
 flow's timing) was done, and its sign-off was still running when this
-was written; `make macro_edge_drc` found no marker on the ECO's GDS.
+was written; on the ECO's GDS `make macro_edge_drc` found no marker and
+`make antenna_strict` none over 220 (the same two nets stand).
 
 The repository carries no tags; a release is named by its commit.
 
@@ -86,8 +87,8 @@ gives release 1.5's figures beside them.
 | static IR drop | 3% per rail | 0.12% | sign-off not finished |
 | power | none set | 126.6 mW at typical on `workload` | sign-off not finished |
 | DRC and LVS | clean | 0 DRC, LVS clean | sign-off not finished |
-| kit DRC rules round the SRAMs (`make macro_edge_drc`, not in sign-off) | no marker | none | sign-off not finished |
-| antenna ratio with SRAM metal and gates (`make antenna_strict`, not in sign-off) | 200, up to 220 may stand for this count | 0 over 220; 2 nets at 202.5 and 200.2 | sign-off not finished |
+| kit DRC rules round the SRAMs (`make macro_edge_drc`, not in sign-off) | no marker | none | none |
+| antenna ratio with SRAM metal and gates (`make antenna_strict`, not in sign-off) | 200, up to 220 may stand for this count | 0 over 220; 2 nets at 202.5 and 200.2 | 0 over 220; the same 2 nets at 202.5 and 200.2 |
 | banned cells | none after the kit update | not applicable | sign-off not finished |
 | sign-off | SIGNOFF PASS | `SIGNOFF PASS` | sign-off not finished |
 
