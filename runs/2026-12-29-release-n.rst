@@ -128,8 +128,18 @@ diodes (``build/diver_dbn_eco/instance_report.txt``); the flow read its
 setup at +0.084 ns before repair and +0.199 ns after. On its GDS ``make
 macro_edge_drc`` counted no marker (99,128 at the bands' cut edges) and
 ``make antenna_strict`` none over 220, with the same two logic nets
-standing at 202.5 and 200.2. Its sign-off was still running when this
-record was written.
+standing at 202.5 and 200.2. Its sign-off::
+
+    PASS  drc          3 of 3 items passed, 4594 s
+    SIGNOFF PASS diver_dbn_eco: 31 passed; not applicable: levels, faults, record
+
+It reads setup +0.199 ns, hold +0.080 ns, skew on ``clk`` 0.960 ns at the
+slow corner and the functional port registers 0.153 ns (release-m:
++0.102, +0.126, 0.600 and 0.097), with the worst slew 0.5546 ns of 0.5952
+on an SRAM write enable. Its instance report check passed; the other own
+checks on the ECO database (scan shift and reset simulations, TopMetal2,
+clock report, scan enable timing) were still running when this record
+was committed.
 
 What this leaves open
 ---------------------

@@ -20,16 +20,16 @@ diver_dbn_eco,bench_cycles,21538
 diver_dbn_eco,bench_latency_clocks,40
 diver_dbn_eco,bench_latency_spread_clocks,0
 diver_dbn_eco,bench_throughput_mpix_s,236.13
-diver_dbn_eco,cell_area_um2,1.12764e+06
+diver_dbn_eco,cell_area_um2,1.14752e+06
 diver_dbn_eco,core_area_um2,4.47605e+06
 diver_dbn_eco,die_area_um2,4.57518e+06
 diver_dbn_eco,excepted_endpoints,698
 diver_dbn_eco,exceptions,13
-diver_dbn_eco,hold_slack_ns,0.125522
+diver_dbn_eco,hold_slack_ns,0.080058
 diver_dbn_eco,max_delays_ns,8.47
 diver_dbn_eco,period_ns,8.47
-diver_dbn_eco,power_mw,127.493
-diver_dbn_eco,setup_slack_ns,0.102349
+diver_dbn_eco,power_mw,127.67
+diver_dbn_eco,setup_slack_ns,0.199218
 diver_dbn_eco,synth_cells,48473
 diver_dbn_eco,timed_endpoints,32636
-diver_dbn_eco,wire_length_um,3.54573e+06
+diver_dbn_eco,wire_length_um,3.57969e+06

@@ -41,10 +41,10 @@ with 29 checks passed (`lock` included), and the project's own checks
 passed on the release kit's database: `make macro_edge_drc` found no
 marker, and `make antenna_strict` none over 220 (two logic nets stand at
 202.5 and 200.2) after a rerun, since its first run ended without a
-report on a path fault fixed in a53f050. The kit-update ECO (+0.084 ns before its repair, +0.199 ns after by the
-flow's timing) was done, and its sign-off was still running when this
-was written; on the ECO's GDS `make macro_edge_drc` found no marker and
-`make antenna_strict` none over 220 (the same two nets stand).
+report on a path fault fixed in a53f050. The kit-update ECO (+0.084 ns before its repair, +0.199 ns after)
+ended `SIGNOFF PASS` with 31 checks passed, and on its GDS
+`make macro_edge_drc` found no marker and `make antenna_strict` none over
+220 (the same two nets stand). `make release` was not run on this build.
 
 The repository carries no tags; a release is named by its commit.
 
@@ -73,24 +73,24 @@ gives release 1.5's figures beside them.
 
 | target | limit | release kit | updated kit (ECO) |
 |---|---|---|---|
-| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.451 ns setup | sign-off not finished |
-| hold, every corner and mode | 0.05 ns uncertainty | +0.130 ns (fast corner) | sign-off not finished |
-| port registers near the mean clock arrival | 0.5 ns | 0.140 ns | sign-off not finished |
-| clock slew | 150 ps at typical | 48 ps | sign-off not finished |
-| electrical (slew, capacitance, fanout) | Liberty and SDC limits, fanout 8; every net 5% inside (the ECO stages' check) | met; worst slew 0.5459 ns of 0.5952 on an SRAM address pin (8.3% inside), worst SRAM output load 44.8 fF of 64 | sign-off not finished |
-| netlist against RTL (`rtl`) | every register and output matched | 7,787 registers, all 110 outputs and 3,120 SRAM inputs matched | sign-off not finished |
+| core clock `clk`, slow corner, 5% OCV | 8.47 ns, 0.25 ns uncertainty | +0.451 ns setup | +0.199 ns setup |
+| hold, every corner and mode | 0.05 ns uncertainty | +0.130 ns (fast corner) | +0.080 ns (fast corner) |
+| port registers near the mean clock arrival | 0.5 ns | 0.140 ns | 0.153 ns |
+| clock slew | 150 ps at typical | 48 ps | 52 ps |
+| electrical (slew, capacitance, fanout) | Liberty and SDC limits, fanout 8; every net 5% inside (the ECO stages' check) | met; worst slew 0.5459 ns of 0.5952 on an SRAM address pin (8.3% inside), worst SRAM output load 44.8 fF of 64 | met; worst slew 0.5546 ns of 0.5952 on an SRAM write enable (6.8% inside), worst SRAM output load 49.8 fF of 64 |
+| netlist against RTL (`rtl`) | every register and output matched | 7,787 registers, all 110 outputs and 3,120 SRAM inputs matched | all matched |
 | throughput | at least 236 Mpixel/s | 236.13 Mpixel/s (bench `workload`) | same RTL |
 | latency | at most 4 lines + 40 clocks, fixed | 4 lines + 40 clocks, spread 0 | same RTL |
-| size | about 30,000 cells (locked limit 60,000); planned about 47,000 logic cells with the seam rule and the late start (design plan) | 48,448 logic cells synthesized, 68,391 placed with 3,537 antenna diodes | sign-off not finished |
+| size | about 30,000 cells (locked limit 60,000); planned about 47,000 logic cells with the seam rule and the late start (design plan) | 48,448 logic cells synthesized, 68,391 placed with 3,537 antenna diodes | 68,414 placed |
 | outline | 3:2, 53% starting utilization within one point (die 4,495,000 to 4,667,000 um2) | 2,619.84 x 1,746.36 um (4,575,184 um2), as release 1.1; starting 53.8%, final 59.1% | unchanged (frozen check) |
-| layers | signals Metal2 to Metal5, supplies on TopMetal1, nothing on TopMetal2 | met | sign-off not finished |
-| static IR drop | 3% per rail | 0.12% | sign-off not finished |
-| power | none set | 126.6 mW at typical on `workload` | sign-off not finished |
-| DRC and LVS | clean | 0 DRC, LVS clean | sign-off not finished |
+| layers | signals Metal2 to Metal5, supplies on TopMetal1, nothing on TopMetal2 | met | met |
+| static IR drop | 3% per rail | 0.12% | 0.12% |
+| power | none set | 126.6 mW at typical on `workload` | 127.7 mW |
+| DRC and LVS | clean | 0 DRC, LVS clean | 0 DRC, LVS clean |
 | kit DRC rules round the SRAMs (`make macro_edge_drc`, not in sign-off) | no marker | none | none |
 | antenna ratio with SRAM metal and gates (`make antenna_strict`, not in sign-off) | 200, up to 220 may stand for this count | 0 over 220; 2 nets at 202.5 and 200.2 | 0 over 220; the same 2 nets at 202.5 and 200.2 |
-| banned cells | none after the kit update | not applicable | sign-off not finished |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS` | sign-off not finished |
+| banned cells | none after the kit update | not applicable | 0 left; 1,616 instances changed (1,555 replaced, 38 sized, 15 buffers for slew, 8 diodes), 982 cells moved, 4,003 nets rerouted by the ECO stage's count, 4,464 by sign-off's |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
 The starting utilization is the floorplan stage's (cells, scan growth, ties
 and macros over the core), and final is sign-off's after the tree, repair
@@ -118,7 +118,8 @@ Open points:
   `hold34725` (`u_filter.u_vrun.end_delta_window[475]`) at 202.5 and the
   input of `fanout31892` at 200.2, both on Metal4; the router's check,
   which reads the cells' LEF values, passed them.
-* Skew on `clk` is 0.922 ns at the slow corner in run release-n, against
+* Skew on `clk` is 0.922 ns at the slow corner in run release-n (0.960 ns
+  on the updated kit), against
   the aim of 0.4 ns and release 1.5's 0.582 ns. The two flops of the core
   reset synchroniser, on leaf `clknet_leaf_70_clk_regs` on the south edge,
   arrive 0.685 ns after the mean (release 1.5: 0.416 ns on leaf 68), and
@@ -225,16 +226,16 @@ Open points:
 `make handoff` writes the views of the kit-update ECO database into
 `build/handoff/`, and `handoff/` holds the committed text views, which the
 ECO's sign-off compares with a fresh build (`rebuilt`). The large views of
-run release-m, whose ECO database is signed off (`make handoff_sums`):
+run release-n, whose ECO database is signed off (`make handoff_sums`):
 
 | file | bytes | SHA-256 |
 |---|---|---|
-| `diver_dbn.gds` | 84,360,756 | `61f780ad3bc83e206783b418baf7b5c45638eb9df9e27b08fb9105efa8ee98c0` |
-| `diver_dbn.v` | 13,908,210 | `97f3a739e8dbfcf5386150ad0ded49fb8ae505accdfa0f6a7a0a24837fe895d9` |
-| `diver_dbn_pg.v` | 19,530,572 | `908a32935c10eb30003cc35ac43b495225519419be64f23ea859fb84159bd7cd` |
-| `diver_dbn_slow_1p08V_125C.spef` | 69,172,993 | `8d138480530afa2799e7f80b978b8b2766a2b1add8bc94de514d673d372dde41` |
-| `diver_dbn_typ_1p20V_25C.spef` | 69,197,019 | `0d09556770a6a4949e44b7e01d072fdb688c5543b1fe4381da2db12f853a530d` |
-| `diver_dbn_fast_1p32V_m40C.spef` | 69,211,589 | `cdb417c4926c1eff10ebef5abf6ffaf4999cfb96e6e99247ed6e50f5e0fb5591` |
+| `diver_dbn.gds` | 85,546,656 | `be89f3a07581dd8d105889070abfdd05e2f00d815fc0affe9962d78bf5afb9a2` |
+| `diver_dbn.v` | 14,061,051 | `939e4190258efef66194463d968f66bdebadf7d1a2859cdc9821c44c9c2caacf` |
+| `diver_dbn_pg.v` | 19,782,551 | `29738646e4ede2ac1eb81298d86005cfcbe48a1c2690c866e2b874a9f510b7d4` |
+| `diver_dbn_slow_1p08V_125C.spef` | 70,166,111 | `8e1a3ff51e418bba3e6c0c3ad093eb68bf21be846b7625f7f523eef0ee2b64bf` |
+| `diver_dbn_typ_1p20V_25C.spef` | 70,190,713 | `ceb33eee70e27160d05fca95ad3cb8de8d0d2c5c7fa62a80c861c774bf5bbdfd` |
+| `diver_dbn_fast_1p32V_m40C.spef` | 70,204,921 | `b64f59f03b419261f491d3f35281b1f3d20c2aef27d86c15ff504f3f0dbf5183` |
 
 The hand-off LEF keeps release 1.1's outline, its 245 pins and their shapes
 exactly; only its obstructions (the routed wires inside the block) differ.
