@@ -136,10 +136,10 @@ standing at 202.5 and 200.2. Its sign-off::
 It reads setup +0.199 ns, hold +0.080 ns, skew on ``clk`` 0.960 ns at the
 slow corner and the functional port registers 0.153 ns (release-m:
 +0.102, +0.126, 0.600 and 0.097), with the worst slew 0.5546 ns of 0.5952
-on an SRAM write enable. Its instance report check passed; the other own
-checks on the ECO database (scan shift and reset simulations, TopMetal2,
-clock report, scan enable timing) were still running when this record
-was committed.
+on an SRAM write enable. The own checks on the ECO database (instance
+report, scan shift and reset simulations, TopMetal2, clock report, scan
+enable timing) passed. The three jobs ended at 19:53 with the failure
+list naming only the release kit's first ``antenna_strict`` run.
 
 What this leaves open
 ---------------------
